@@ -140,10 +140,3 @@ reason = "held control fields, loaded by the core when the synchronized control 
 scheme = "qualified"
 from = ["u_core.u_smp_if.u_fifo.g_entry[*].entry_q"]
 reason = "FIFO words, read when the synchronized write pointer shows them full"
-
-# ------------------------------------------------------------------ goals
-# The die is fixed at RTL freeze: a core of 1,650 um, the 52% start
-# rounded up to 10 um, and 760 um of pad ring, bond pads and seal ring.
-[[goal]]
-figure = "die_area_um2"
-max = 5808100

@@ -68,7 +68,7 @@ counted as their scan twins) and 691,602 um2 of SRAMs. At 52% starting
 utilization over the core less its kept corner, this gives a core of
 1,643 um and a die of 2,403 um. The core is built at 1,650 um, rounded up
 to 10 um (51.6% at the start), so the die is 2,410 um square, and the
-sign-off configuration bounds the die area at that size.
+locked limits bound the die area at that size.
 
 ## Using the repository
 
