@@ -403,28 +403,79 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/korcula_gds.py flow/korcula_fi
 gds: $(FLOW_DIR)/final.gds
 
 # ------------------------------------------------------------------ hand-off views
-# Each Liberty view and each mode's SDC is written in a session of its
-# own; the maps are written to the hand-off folder and to their
-# committed copies.
+# Each view is written in a session of its own: each corner's SPEF at
+# that corner's RC corner, each corner's Liberty from its own SPEF with
+# only that corner's libraries loaded, and each mode's SDC. A view is
+# written again only when the hashes of its inputs change. The maps also
+# go to their committed copies.
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   = func mbist shift capture
+HANDOFF_TOP     = $(HANDOFF_DIR)/korcula_chip
 HANDOFF_RUN     = KORCULA_HANDOFF_DB=$(FLOW_DIR)/final.odb KORCULA_HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/korcula_handoff.tcl
+HANDOFF_SCRIPTS = flow/korcula_handoff.tcl flow/korcula_views.tcl
+RC_RULES        = $(PLATFORM_DIR)/rcx_patterns.rules
 
-handoff: $(FLOW_DIR)/final.gds
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/korcula_chip.gds
+HANDOFF_VIEWS = $(HANDOFF_TOP).gds $(HANDOFF_TOP).lef $(HANDOFF_TOP).v $(HANDOFF_TOP)_pg.v \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).spef $(HANDOFF_TOP)_$(corner).lib) \
+                $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)_$(mode).sdc) \
+                $(HANDOFF_DIR)/pad_map.txt $(HANDOFF_DIR)/spare_cells.txt
+
+$(HANDOFF_TOP).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# LEF and netlists
+$(HANDOFF_DIR)/views.stamp: $(FLOW_DIR)/final.def $(HANDOFF_SCRIPTS) FORCE
+	$(stamp)
+
+$(HANDOFF_TOP).lef $(HANDOFF_TOP).v $(HANDOFF_TOP)_pg.v &: $(HANDOFF_DIR)/views.stamp
 	KORCULA_HANDOFF_PART=views $(HANDOFF_RUN) > $(HANDOFF_DIR)/views.log 2>&1 || (tail -20 $(HANDOFF_DIR)/views.log; exit 1)
-	for corner in $(HANDOFF_CORNERS); do \
-	  KORCULA_HANDOFF_PART="corner $$corner" $(HANDOFF_RUN) > $(HANDOFF_DIR)/liberty_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/liberty_$$corner.log; exit 1; }; \
-	done
-	for mode in $(HANDOFF_MODES); do \
-	  KORCULA_HANDOFF_PART="mode $$mode" $(HANDOFF_RUN) > $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/sdc_$$mode.log; exit 1; }; \
-	done
+
+# Parasitics and Liberty of each corner. The parasitics are extracted by
+# the open tool, as in sign-off: from the same rules the router's own
+# extraction gives 5% more on the core's nets and 1.6 pF on each net
+# through a bond pad, which the open tool leaves without parasitics.
+#
+# handoff_corner CORNER
+define handoff_corner
+$(HANDOFF_DIR)/spef_$(1).stamp: $(FLOW_DIR)/final.def flow/korcula_parasitics.tcl flow/korcula_views.tcl $(RC_RULES) FORCE
+	$$(stamp)
+
+$(HANDOFF_TOP)_$(1).spef: $(HANDOFF_DIR)/spef_$(1).stamp
+	KORCULA_DEF=$(FLOW_DIR)/final.def KORCULA_CORNER=$(1) KORCULA_SPEF=$$@ \
+	  $$(OPENROAD_RUN) flow/korcula_parasitics.tcl > $(HANDOFF_DIR)/spef_$(1).log 2>&1 || (tail -20 $(HANDOFF_DIR)/spef_$(1).log; exit 1)
+	@grep '^korcula:' $(HANDOFF_DIR)/spef_$(1).log
+
+$(HANDOFF_DIR)/liberty_$(1).stamp: $(HANDOFF_TOP)_$(1).spef $(FLOW_DIR)/final.def $(HANDOFF_SCRIPTS) $(FLOW_SDC_FILES) FORCE
+	$$(stamp)
+
+$(HANDOFF_TOP)_$(1).lib: $(HANDOFF_DIR)/liberty_$(1).stamp
+	KORCULA_HANDOFF_PART="corner $(1)" $$(HANDOFF_RUN) > $(HANDOFF_DIR)/liberty_$(1).log 2>&1 || (tail -20 $(HANDOFF_DIR)/liberty_$(1).log; exit 1)
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
+
+# handoff_mode MODE
+define handoff_mode
+$(HANDOFF_DIR)/sdc_$(1).stamp: $(FLOW_DIR)/final.def $(HANDOFF_SCRIPTS) $(wildcard constraints/*.sdc) FORCE
+	$$(stamp)
+
+$(HANDOFF_TOP)_$(1).sdc: $(HANDOFF_DIR)/sdc_$(1).stamp
+	KORCULA_HANDOFF_PART="mode $(1)" $$(HANDOFF_RUN) > $(HANDOFF_DIR)/sdc_$(1).log 2>&1 || (tail -20 $(HANDOFF_DIR)/sdc_$(1).log; exit 1)
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
+
+# Pad and spare-cell maps
+$(HANDOFF_DIR)/maps.stamp: $(FLOW_DIR)/final.def scripts/write_maps.tcl flow/korcula_views.tcl FORCE
+	$(stamp)
+
+$(HANDOFF_DIR)/pad_map.txt $(HANDOFF_DIR)/spare_cells.txt &: $(HANDOFF_DIR)/maps.stamp
 	KORCULA_DEF=$(FLOW_DIR)/final.def KORCULA_MAP_DIRS="$(HANDOFF_DIR) $(MAP_COPIES)" \
 	  $(OPENROAD_RUN) scripts/write_maps.tcl > $(HANDOFF_DIR)/maps.log 2>&1 || (tail -20 $(HANDOFF_DIR)/maps.log; exit 1)
-	ls -l $(HANDOFF_DIR)
+
+handoff: $(HANDOFF_VIEWS)
+	ls -l $(HANDOFF_VIEWS)
 
 # ------------------------------------------------------------------ layout checks
 # Each check reads a DEF and ends with exit 1 on a failure. Each has a
@@ -465,23 +516,28 @@ check-utilization: $(START_DEF)
 check-utilization-fails: $(START_DEF)
 	$(call bad_case,utilization,bad_utilization.tcl,$<,^FAIL utilization)
 
-# Skew and insertion delay at the port registers, at both corners, from
-# the hand-off SPEF of the finished layout.
-PORT_CLOCK_SPEF ?= $(HANDOFF_DIR)/korcula_chip_slow_1p08V_125C.spef
-PORT_CLOCKS = KORCULA_SPEF=$(PORT_CLOCK_SPEF) KORCULA_CORNER=$(1) $(call RUN_CHECK,port_clocks,$(2))
+# Skew and insertion delay at the port registers, at both corners, each
+# from its own hand-off SPEF of the finished layout.
+PORT_CLOCK_SPEF_slow ?= $(HANDOFF_TOP)_slow_1p08V_125C.spef
+PORT_CLOCK_SPEF_fast ?= $(HANDOFF_TOP)_fast_1p32V_m40C.spef
+PORT_CLOCKS = KORCULA_SPEF=$(PORT_CLOCK_SPEF_$(1)) KORCULA_CORNER=$(1) $(call RUN_CHECK,port_clocks,$(2))
+
+# port_clocks CORNER, DEF
+define port_clocks
+	@test -s $(PORT_CLOCK_SPEF_$(1)) || { echo "no parasitics in $(PORT_CLOCK_SPEF_$(1)): run make handoff"; exit 1; }
+	$(call PORT_CLOCKS,$(1),$(2)) > $(CHECK_WORK)/check_port_clocks_$(1).log 2>&1 \
+	  || { tail -8 $(CHECK_WORK)/check_port_clocks_$(1).log; exit 1; }
+	@grep -A6 '^group' $(CHECK_WORK)/check_port_clocks_$(1).log
+endef
 
 check-port-clocks: $(CHECK_DEF)
 	@mkdir -p $(CHECK_WORK)
-	@test -s $(PORT_CLOCK_SPEF) || { echo "no parasitics in $(PORT_CLOCK_SPEF): run make handoff"; exit 1; }
-	for corner in slow fast; do \
-	  $(call PORT_CLOCKS,$$corner,$<) > $(CHECK_WORK)/check_port_clocks_$$corner.log 2>&1 \
-	    || { tail -8 $(CHECK_WORK)/check_port_clocks_$$corner.log; exit 1; }; \
-	  grep -A6 '^group' $(CHECK_WORK)/check_port_clocks_$$corner.log; \
-	done
+	$(call port_clocks,slow,$<)
+	$(call port_clocks,fast,$<)
 
 check-port-clocks-fails: $(CHECK_DEF)
 	@mkdir -p $(CHECK_WORK)
-	@test -s $(PORT_CLOCK_SPEF) || { echo "no parasitics in $(PORT_CLOCK_SPEF): run make handoff"; exit 1; }
+	@test -s $(PORT_CLOCK_SPEF_slow) || { echo "no parasitics in $(PORT_CLOCK_SPEF_slow): run make handoff"; exit 1; }
 	KORCULA_DEF=$< KORCULA_BAD_DEF=$(CHECK_WORK)/bad_port_clocks.def \
 	  $(OPENROAD_RUN) tests/cases/bad_port_clocks.tcl > $(CHECK_WORK)/bad_port_clocks.log 2>&1 \
 	  || (tail -20 $(CHECK_WORK)/bad_port_clocks.log; exit 1)

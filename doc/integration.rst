@@ -16,29 +16,165 @@ the reserved corner, supplies, start-up and test.
 ================
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff/``. The views are listed below.
+``build/handoff/``. Each SPEF, Liberty view and SDC is written in a
+session of its own, and a view is made again only when the content of its
+inputs changes. The views are listed below with the corner, RC corner and
+mode that each holds.
 
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - View
-     - Content
+     - File
+     - Corner
+     - RC corner
+     - Mode
+     - Made from
    * - GDS
-     - the die with seal ring and fill, top cell ``korcula_chip``
+     - ``korcula_chip.gds``
+     - –
+     - –
+     - –
+     - the finished layout with the kit's cell layouts, seal ring and metal fill, top cell ``korcula_chip``
    * - LEF
-     - abstract of the die, pins on the bond pads
-   * - Liberty
-     - timing view of the chip at the slow, typical and fast corners
+     - ``korcula_chip.lef``
+     - –
+     - –
+     - –
+     - abstract of the finished layout, pins on the bond pads, routed layers blocked
    * - Netlist
-     - the final Verilog netlist, with scan and spare cells
+     - ``korcula_chip.v``
+     - –
+     - –
+     - –
+     - final Verilog netlist with scan and spare cells, without fill, decap, pad fillers, pad corners and bond pads
+   * - Netlist with supplies
+     - ``korcula_chip_pg.v``
+     - –
+     - –
+     - –
+     - the same netlist with the supply pins connected
    * - SPEF
-     - parasitics of the final layout at each corner
+     - ``korcula_chip_slow_1p08V_125C.spef``
+     - slow
+     - max
+     - –
+     - OpenROAD's extraction of the finished layout, capacitance scaled by 1.12
+   * - SPEF
+     - ``korcula_chip_typ_1p20V_25C.spef``
+     - typical
+     - nom
+     - –
+     - OpenROAD's extraction of the finished layout
+   * - SPEF
+     - ``korcula_chip_fast_1p32V_m40C.spef``
+     - fast
+     - min
+     - –
+     - OpenROAD's extraction of the finished layout, capacitance scaled by 0.88
+   * - Liberty
+     - ``korcula_chip_slow_1p08V_125C.lib``
+     - slow
+     - max
+     - ``func``
+     - timing model of the finished layout on the slow SPEF, with only the slow libraries loaded
+   * - Liberty
+     - ``korcula_chip_typ_1p20V_25C.lib``
+     - typical
+     - nom
+     - ``func``
+     - timing model of the finished layout on the typical SPEF, with only the typical libraries loaded
+   * - Liberty
+     - ``korcula_chip_fast_1p32V_m40C.lib``
+     - fast
+     - min
+     - ``func``
+     - timing model of the finished layout on the fast SPEF, with only the fast libraries loaded
    * - SDC
-     - the constraints of the four modes (``func``, ``mbist``, ``shift``, ``capture``)
+     - ``korcula_chip_func.sdc``
+     - –
+     - –
+     - ``func``
+     - the mode's constraints as read on the finished layout
+   * - SDC
+     - ``korcula_chip_mbist.sdc``
+     - –
+     - –
+     - ``mbist``
+     - the mode's constraints as read on the finished layout
+   * - SDC
+     - ``korcula_chip_shift.sdc``
+     - –
+     - –
+     - ``shift``
+     - the mode's constraints as read on the finished layout
+   * - SDC
+     - ``korcula_chip_capture.sdc``
+     - –
+     - –
+     - ``capture``
+     - the mode's constraints as read on the finished layout
    * - Pad map
-     - each pad's side, slot, signal, cell and coordinates
+     - ``pad_map.txt``
+     - –
+     - –
+     - –
+     - each pad's side, slot, signal, cell and coordinates in the finished layout
    * - Spare-cell map
-     - each spare-cell group's position and cells
+     - ``spare_cells.txt``
+     - –
+     - –
+     - –
+     - each spare-cell group's position and cells in the finished layout
+
+The corners are those of sign-off and are given below. The standard
+cells and pads take the kit's Liberty at each corner. The SRAMs' fast
+view is the kit's at -55 °C, the nearest that it has.
+
+.. list-table:: Corners of the timing views
+   :header-rows: 1
+
+   * - Corner
+     - Core supply
+     - I/O supply
+     - Temperature
+     - RC corner
+     - Capacitance factor
+     - Wire capacitance
+   * - ``slow_1p08V_125C``
+     - 1.08 V
+     - 3.0 V
+     - 125 °C
+     - max
+     - 1.12
+     - 311.3 pF
+   * - ``typ_1p20V_25C``
+     - 1.20 V
+     - 3.3 V
+     - 25 °C
+     - nom
+     - 1.00
+     - 278.0 pF
+   * - ``fast_1p32V_m40C``
+     - 1.32 V
+     - 3.6 V
+     - -40 °C
+     - min
+     - 0.88
+     - 244.6 pF
+
+Every SPEF comes from one extraction with the flow platform's rules
+(``rcx_patterns.rules``), which hold a nominal model only. As in
+sign-off, max and min RC scale its capacitance by the factor above and
+keep its resistance, so the wire capacitance of each file, the sum of its
+nets' totals, equals sign-off's figure for that corner. The kit's own
+min, nom and max rules give over twice the capacitance and are not used.
+The 34 nets from the ports to the pad cells pass only through the bond
+pads and carry no parasitics.
+
+Each Liberty view models the functional mode. Its arcs leave out the
+driving cell that the SDC sets at the inputs, so the integrator's own
+driver is counted only once. The test modes are given by their SDC only.
 
 2 Die and pad ring
 ==================

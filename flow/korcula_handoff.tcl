@@ -2,10 +2,10 @@
 # korcula_handoff.tcl  Hand-off views of the finished chip
 # ------------------------------------------------------------------
 #
-# One session writes one part: KORCULA_HANDOFF_PART is "views" (LEF,
-# netlist, SPEF), "corner NAME" (Liberty at that corner) or "mode NAME"
-# (SDC of that mode). KORCULA_HANDOFF_DB names the finished database and
-# KORCULA_HANDOFF_DIR the folder that takes the views.
+# One session writes one part: KORCULA_HANDOFF_PART is "views" (LEF and
+# netlists), "corner NAME" (Liberty at that corner, from its SPEF) or
+# "mode NAME" (SDC of that mode). KORCULA_HANDOFF_DB names the finished
+# database and KORCULA_HANDOFF_DIR the folder that holds the views.
 
 source flow/korcula_views.tcl
 
@@ -47,26 +47,19 @@ proc physical_masters {} {
 
 switch $part {
   views {
-    # ------------------------------------------------------------------ LEF, netlist, SPEF
+    # ------------------------------------------------------------------ LEF, netlists
     read_corner slow_1p08V_125C
     read_db $database
     write_abstract_lef -bloat_occupied_layers $views/$top.lef
     write_verilog -remove_cells [physical_masters] $views/$top.v
     write_verilog -include_pwr_gnd -remove_cells [physical_masters] $views/${top}_pg.v
-
-    # The platform's extraction rules hold one model, so every corner's
-    # SPEF is the same extraction.
-    read_sdc constraints/korcula_func.sdc
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    foreach corner [dict keys $corners] {
-      write_spef $views/${top}_${corner}.spef
-    }
   }
   corner {
     # ------------------------------------------------------------------ Liberty
     # One corner a session, so that no corner's delays leak into another's
-    # view. The SDC's driving cell is skipped, because the model would
-    # otherwise count it into every arc.
+    # view. The corner's own SPEF holds its RC corner. The SDC's driving
+    # cell is skipped, because the model would otherwise count it into
+    # every arc.
     if {![dict exists $corners $name]} { error "unknown corner $name" }
     read_corner $name
     read_db $database
