@@ -544,6 +544,12 @@ check-port-clocks-fails: $(CHECK_DEF)
 	@if $(call PORT_CLOCKS,slow,$(CHECK_WORK)/bad_port_clocks.def) > $(CHECK_WORK)/check_bad_port_clocks.log 2>&1; then \
 	  echo "check_port_clocks passed unclocked sample registers"; exit 1; fi
 	@grep -E '^FAIL samples' $(CHECK_WORK)/check_bad_port_clocks.log
+	KORCULA_DEF=$< KORCULA_BAD_DEF=$(CHECK_WORK)/late_sample_clock.def \
+	  $(OPENROAD_RUN) tests/cases/late_sample_clock.tcl > $(CHECK_WORK)/late_sample_clock.log 2>&1 \
+	  || (tail -20 $(CHECK_WORK)/late_sample_clock.log; exit 1)
+	@if $(call PORT_CLOCKS,slow,$(CHECK_WORK)/late_sample_clock.def) > $(CHECK_WORK)/check_late_sample_clock.log 2>&1; then \
+	  echo "check_port_clocks passed a sample register clocked late"; exit 1; fi
+	@grep -E '^FAIL samples +clock spread' $(CHECK_WORK)/check_late_sample_clock.log
 
 # Scan shift through every chain of the final layout's netlist, in a
 # folder of its own beside the stitched netlist's run.

@@ -90,6 +90,187 @@ foreach net [clock_network $clock_roots] {
   }
   lappend mended "[$net getName] ([llength $loads] loads)"
 }
+# ------------------------------------------------------------------ sample clock edges
+# The input pad passes smp_clk's falling edge about 0.6 ns later than
+# its rising edge at the slow corner, and the tree builder puts the
+# falling-edge registers' inverters at its leaves, so those registers
+# would see their clock 0.5 ns after the rising-edge ones, and the hold
+# padding on the sample inputs would pay for it. Their inverters are
+# taken off the leaves and hung on the trunk of the sample tree, the
+# trunk below them gets buffers while the rising-edge registers are
+# still early, and early leaves get one buffer more each.
+set_propagated_clock [all_clocks]
+set smp_period [get_property [get_clocks smp_clk] period]
+
+proc sample_registers {} {
+  set paths [find_timing_paths -from [get_ports {smp_data[*] smp_sync}] -path_delay max \
+               -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set pins [lmap path $paths { get_property $path endpoint }]
+  set insts {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[llength [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]]} {
+      set inst [sta::sta_to_db_inst $cell]
+      dict set insts [$inst getName] $inst
+    }
+  }
+  dict values $insts
+}
+
+proc clock_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} { return $iterm }
+  }
+  error "no clock pin on [$inst getName]"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# A register behind an inverter sees its rising clock edge after the
+# falling one, half a period late.
+proc on_falling_edge {inst} {
+  set pin [sta::db_to_sta_pin [clock_iterm $inst]]
+  expr {[get_property $pin arrival_max_rise] > [get_property $pin arrival_max_fall]}
+}
+
+# Insertion delay of the active edge at the slow corner, in ns
+proc sample_insertion {inst} {
+  global smp_period
+  set pin [sta::db_to_sta_pin [clock_iterm $inst]]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival > [get_property $pin arrival_max_fall]} { set arrival [expr {$arrival - $smp_period / 2.0}] }
+  return $arrival
+}
+
+proc sample_spread {insts label} {
+  set rising {}
+  set falling {}
+  foreach inst $insts {
+    if {[on_falling_edge $inst]} { lappend falling [sample_insertion $inst] } else { lappend rising [sample_insertion $inst] }
+  }
+  set all [concat $rising $falling]
+  puts [format "korcula: sample clocks %s: rising %d at %.3f to %.3f ns, falling %d at %.3f to %.3f ns, spread %.3f ns" \
+    $label [llength $rising] [tcl::mathfunc::min {*}$rising] [tcl::mathfunc::max {*}$rising] \
+    [llength $falling] [tcl::mathfunc::min {*}$falling] [tcl::mathfunc::max {*}$falling] \
+    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+  list [tcl::mathfunc::min {*}$rising] [tcl::mathfunc::max {*}$rising] [tcl::mathfunc::min {*}$falling] [tcl::mathfunc::max {*}$falling]
+}
+
+proc centre_of {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+# A new cell between a net's driver and the given loads
+proc buffer_loads {net loads master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set branch [odb::dbNet_create $block $name]
+  $branch setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  foreach pin {X Y} {
+    set output [$buffer findITerm $pin]
+    if {$output ne "NULL"} { $output connect $branch }
+  }
+  $buffer setLocation {*}[centre_of [lmap iterm $loads { $iterm getInst }]]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set samples [sample_registers]
+estimate_parasitics -placement
+sample_spread $samples "after the tree"
+
+# trunk: below the mux, down to the first net with several loads
+set trunk [[[$block findInst [string map {/ \\/} u_core/u_smp_clk_mux/u_cell]] findITerm X] getNet]
+while {1} {
+  set loads [lmap iterm [$trunk getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1 || ![passes_clock [[lindex $loads 0] getInst]]} break
+  set trunk [[[lindex $loads 0] getInst] findITerm X]
+  set trunk [$trunk getNet]
+}
+set trunk_loads [lmap iterm [$trunk getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+
+# falling-edge registers onto inverters on the trunk
+set old_inverters {}
+set falling {}
+foreach inst $samples {
+  if {![on_falling_edge $inst]} continue
+  set inverter [driver_of [[clock_iterm $inst] getNet]]
+  if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+    error "falling-edge sample register [$inst getName] is not driven by an inverter"
+  }
+  dict set old_inverters [$inverter getName] $inverter
+}
+foreach inverter [dict values $old_inverters] {
+  set net [[$inverter findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend falling $iterm }
+  }
+  odb::dbInst_destroy $inverter
+  odb::dbNet_destroy $net
+}
+set falling [lsort -command {apply {{a b} {
+  expr {[[[$a getInst] getBBox] xMin] - [[[$b getInst] getBBox] xMin]}
+}}} $falling]
+set groups [expr {([llength $falling] + 5) / 6}]
+set size [expr {([llength $falling] + $groups - 1) / $groups}]
+for {set index 0} {$index < $groups} {incr index} {
+  buffer_loads $trunk [lrange $falling [expr {$index * $size}] [expr {$index * $size + $size - 1}]] \
+    sg13g2_inv_4 smp_fall_inv_$index
+}
+
+# trunk delay for the rising edge
+set stages 0
+set below $trunk_loads
+while {$stages < 6} {
+  estimate_parasitics -placement
+  lassign [sample_spread $samples "with $stages trunk buffers"] rise_min rise_max fall_min fall_max
+  if {($rise_min + $rise_max) / 2.0 >= ($fall_min + $fall_max) / 2.0 - 0.08} break
+  set buffer [buffer_loads $trunk $below sg13g2_buf_8 smp_trunk_delay_$stages]
+  set below [list [$buffer findITerm A]]
+  incr stages
+}
+
+# early leaves
+for {set round 0} {$round < 3} {incr round} {
+  set latest [tcl::mathfunc::max {*}[lmap inst $samples { sample_insertion $inst }]]
+  set leaves {}
+  foreach inst $samples {
+    set net [[clock_iterm $inst] getNet]
+    set delay [sample_insertion $inst]
+    if {![dict exists $leaves [$net getName]] || $delay > [lindex [dict get $leaves [$net getName]] 1]} {
+      dict set leaves [$net getName] [list $net $delay]
+    }
+  }
+  set added 0
+  dict for {name leaf} $leaves {
+    lassign $leaf net delay
+    if {$latest - $delay < 0.1} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    buffer_loads $net $loads sg13g2_buf_2 smp_leaf_delay_${round}_$added
+    incr added
+  }
+  estimate_parasitics -placement
+  sample_spread $samples "with $added leaf buffers in round $round"
+  if {!$added} break
+}
+
 global_connect
 detailed_placement
 puts "korcula: clock nets split by hand: [expr {[llength $mended] ? [join $mended {, }] : {none}}]"

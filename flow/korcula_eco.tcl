@@ -9,9 +9,7 @@ time_capture_mode_too
 routing_settings
 
 # ------------------------------------------------------------------ routed timing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/10_eco_before.spef
-read_spef $out/10_eco_before.spef
+extract_routed $out/10_eco_before.spef
 report_scenes "before the ECO"
 
 # ------------------------------------------------------------------ repair

@@ -8,9 +8,7 @@ load_stage 10_eco
 time_capture_mode_too
 
 # ------------------------------------------------------------------ parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/10_eco.spef
-read_spef $out/10_eco.spef
+extract_routed $out/10_eco.spef
 
 # ------------------------------------------------------------------ slack
 # The functional mode's scenes are slow and fast; the capture mode's

@@ -32,9 +32,7 @@ save_stage 9_route
 # ------------------------------------------------------------------ routed timing
 # Parasitics are extracted with the platform's rules; the database is
 # saved first, since extraction drops the router's patches.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/9_route.spef
-read_spef $out/9_route.spef
+extract_routed $out/9_route.spef
 
 report_design_area
 report_scenes routed

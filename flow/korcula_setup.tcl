@@ -115,6 +115,47 @@ proc route_in_detail {report} {
     {*}[tool_options detailed_route]
 }
 
+# ------------------------------------------------------------------ parasitics
+# The extraction puts the pad cells' and bond pads' pin shapes on the
+# port nets as wire, 1.6 pF on each, which the pads' Liberty already
+# holds and the sign-off's extraction leaves out. Those nets' sections
+# are dropped before the SPEF is read back, so that the repairs see the
+# pads as the sign-off does.
+proc extract_routed {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef.raw
+
+  set ports {}
+  set names {}
+  set section header
+  set skip 0
+  set in [open $spef.raw]
+  set out [open $spef w]
+  while {[gets $in line] >= 0} {
+    if {[string match {\*NAME_MAP*} $line]} {
+      set section names
+    } elseif {[string match {\*PORTS*} $line]} {
+      set section ports
+    } elseif {[regexp {^\*D_NET (\S+)} $line -> net]} {
+      set section nets
+      set skip [dict exists $ports $net]
+    } elseif {$section eq "names" && [regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
+      dict set names $name $index
+    } elseif {$section eq "ports" && [regexp {^(\S+) [IOB]} $line -> port]} {
+      dict set ports [expr {[dict exists $names $port] ? [dict get $names $port] : $port}] 1
+    }
+    if {!$skip} { puts $out $line }
+    if {$skip && [string match {\*END*} $line]} { set skip 0 }
+  }
+  close $in
+  close $out
+  file delete $spef.raw
+  if {![dict size $ports]} { error "no ports found in the extracted SPEF" }
+  puts "korcula: parasitics of [dict size $ports] port nets left out of $spef"
+  read_spef $spef
+}
+
 # ------------------------------------------------------------------ spare cells
 # The spare groups' centres and the cell farthest from its nearest group:
 # {groups spare_cells farthest_um cell}. Spare instances are named

@@ -6,8 +6,8 @@
 # the routed layout, KORCULA_SPEF its parasitics and KORCULA_CORNER the
 # corner (slow or fast). Reports, for each port group, the insertion delay
 # of the active clock edge at the registers that the ports reach and its
-# spread. A group whose registers are not found, or whose registers get
-# no propagated clock, fails.
+# spread. A group whose registers are not found or get no propagated
+# clock fails, and so does a sample bus whose clocks spread over 150 ps.
 
 source flow/korcula_views.tcl
 foreach view [physical_views] { read_lef $view }
@@ -68,6 +68,10 @@ proc insertion {pin} {
 }
 
 # ------------------------------------------------------------------ report
+# The sample bus is captured on both edges, and its window and the hold
+# padding on its inputs both pay for any spread of the capture clocks.
+set spread_limits {samples 0.150}
+
 set failures 0
 puts [format "%-8s %-9s %9s %9s %9s %9s %s" group registers "min ns" "mean ns" "max ns" "skew ns" corner]
 foreach {group spec} $groups {
@@ -89,10 +93,14 @@ foreach {group spec} $groups {
   set high [tcl::mathfunc::max {*}$delays]
   set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
   puts [format "%-8s %9d %9.3f %9.3f %9.3f %9.3f %s" $group [llength $delays] $low $mean $high [expr {$high - $low}] $corner]
+  if {[dict exists $spread_limits $group] && $high - $low > [dict get $spread_limits $group]} {
+    puts [format "FAIL %-8s clock spread %.3f ns over the limit of %.3f ns" $group [expr {$high - $low}] [dict get $spread_limits $group]]
+    incr failures
+  }
 }
 
 if {$failures} {
-  puts "check_port_clocks: $failures group(s) could not be measured"
+  puts "check_port_clocks: $failures group(s) failed"
   exit 1
 }
 puts "check_port_clocks: every port group measured at the $corner corner"
