@@ -22,8 +22,8 @@ report_checks -path_delay min -scene fast -digits 3 > $out/final_worst_hold.rpt
 report_checks -path_delay min -scene capture_fast -group_path_count 5 -format end > $out/final_capture_hold.rpt
 
 # ------------------------------------------------------------------ clocks
-report_clock_latency -scenes slow -digits 3 > $out/final_clock_latency.rpt
-report_clock_latency -scenes fast -digits 3 >> $out/final_clock_latency.rpt
+report_clock_latency -scenes slow -digits 3 > $out/final_clock_latency_slow.rpt
+report_clock_latency -scenes fast -digits 3 > $out/final_clock_latency_fast.rpt
 report_clock_skew -scenes slow -digits 3 > $out/final_skew.rpt
 report_clock_skew -scenes fast -hold -digits 3 >> $out/final_skew.rpt
 
