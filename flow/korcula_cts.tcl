@@ -72,7 +72,7 @@ foreach net [clock_network $clock_roots] {
     set group [lrange $loads $index [expr {$index + 7}]]
     set name "clock_split_[$net getId]_$count"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     set sum_x 0
     set sum_y 0
     foreach iterm $group {
@@ -176,7 +176,7 @@ proc centre_of {insts} {
 proc buffer_loads {net loads master name} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set branch [odb::dbNet_create $block $name]
+  set branch [odb::dbNet_create $block ${name}_net]
   $branch setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect

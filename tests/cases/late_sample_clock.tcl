@@ -20,7 +20,7 @@ set location [$register getLocation]
 set master [[ord::get_db] findMaster sg13g2_buf_8]
 for {set stage 0} {$stage < 4} {incr stage} {
   set buffer [odb::dbInst_create $block $master late_clock_$stage]
-  set branch [odb::dbNet_create $block late_clock_$stage]
+  set branch [odb::dbNet_create $block late_clock_${stage}_net]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $branch
   $buffer setLocation {*}$location
