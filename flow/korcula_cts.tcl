@@ -230,8 +230,11 @@ set falling [lsort -command {apply {{a b} {
 }}} $falling]
 set groups [expr {([llength $falling] + 5) / 6}]
 set size [expr {([llength $falling] + $groups - 1) / $groups}]
+# The trunk's driver already has most of the eight loads that the kit
+# allows, so the inverters hang on the net that feeds it.
+set fall_tap [[[driver_of $trunk] findITerm A] getNet]
 for {set index 0} {$index < $groups} {incr index} {
-  buffer_loads $trunk [lrange $falling [expr {$index * $size}] [expr {$index * $size + $size - 1}]] \
+  buffer_loads $fall_tap [lrange $falling [expr {$index * $size}] [expr {$index * $size + $size - 1}]] \
     sg13g2_inv_4 smp_fall_inv_$index
 }
 
