@@ -477,6 +477,36 @@ $(HANDOFF_DIR)/pad_map.txt $(HANDOFF_DIR)/spare_cells.txt &: $(HANDOFF_DIR)/maps
 handoff: $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF_VIEWS)
 
+# ------------------------------------------------------------------ kit DRC deck
+# The kit's whole deck, its extra rules and antenna tables included, which
+# the sign-off command leaves out at this size. It takes over two hours,
+# mostly on one core. The deck exits 1 on any marker, so a run counts only
+# when its log ends with the run time; the markers must then lie inside
+# the kit's own cells.
+KIT_DRC_DIR ?= build/kit_drc
+
+.PHONY: kit-drc drc-markers drc-markers-fails
+
+kit-drc: $(FLOW_DIR)/final.gds
+	rm -rf $(KIT_DRC_DIR)
+	mkdir -p $(KIT_DRC_DIR)
+	sha256sum $< > $(KIT_DRC_DIR)/gds.sha256
+	-PDK=ihp-sg13g2 python3 $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(abspath $<) --topcell=korcula_chip \
+	  --run_dir=$(abspath $(KIT_DRC_DIR))/run --mp=4 --antenna > $(KIT_DRC_DIR)/run.log 2>&1
+	@grep -q 'Total DRC Run time' $(KIT_DRC_DIR)/run.log || { tail -20 $(KIT_DRC_DIR)/run.log; echo "kit DRC did not finish"; exit 1; }
+	@ls $(KIT_DRC_DIR)/run/*_sg13g2_maximal.lyrdb > /dev/null 2>&1 || { echo "kit DRC wrote no extra-rule report"; exit 1; }
+	$(MAKE) --no-print-directory drc-markers
+
+drc-markers:
+	python3 scripts/drc_markers.py $(FLOW_DIR)/final.def $(KIT_DRC_DIR)/run | tee $(KIT_DRC_DIR)/markers.txt
+
+# The count must reject a report with one marker moved into the core.
+drc-markers-fails:
+	python3 tests/cases/bad_drc_markers.py $(KIT_DRC_DIR)/run $(KIT_DRC_DIR)/bad_run
+	@if python3 scripts/drc_markers.py $(FLOW_DIR)/final.def $(KIT_DRC_DIR)/bad_run > $(KIT_DRC_DIR)/bad_markers.txt 2>&1; then \
+	  echo "drc_markers passed a marker in the core"; exit 1; fi
+	@grep -E '^FAIL .*outside the kit cells' $(KIT_DRC_DIR)/bad_markers.txt
+
 # ------------------------------------------------------------------ layout checks
 # Each check reads a DEF and ends with exit 1 on a failure. Each has a
 # bad input from tests/cases that it must reject.
