@@ -6,7 +6,7 @@
 
 Counts the markers of every report database in RUN_DIR by rule and by the
 kit cell (SRAM, pad cell, corner, filler or bond pad) whose outline holds
-them. Exits 1 when a marker lies outside every kit cell, when a marker has
+them, or in whose own cell the deck reports them. Exits 1 when a marker lies outside every kit cell, when a marker has
 no geometry, or when RUN_DIR holds no report database."""
 
 import collections
@@ -17,6 +17,8 @@ import sys
 import xml.etree.ElementTree as ET
 
 KIT_CELLS = re.compile(r"RM_IHPSG13|sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler|bondpad")
+# cells of the kit's own layouts, which may stand under the ones above
+KIT_LAYOUTS = re.compile(r"RM_IHPSG13|sg13g2_|bondpad")
 VIEWS = ["/opt/orfs/flow/platforms/ihp-sg13g2/lef/*.lef",
          "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef"]
 
@@ -77,6 +79,15 @@ def main():
         items = ET.parse(database).getroot().find("items")
         for item in items if items is not None else []:
             rule = item.find("category").text.strip("'")
+            # A marker that the deck reports inside a sub-cell stands in
+            # that cell's own coordinates.
+            cell = item.find("cell").text.split(":")[0]
+            if cell != "korcula_chip":
+                if KIT_LAYOUTS.search(cell):
+                    inside[(rule, cell)] += 1
+                else:
+                    outside[(rule, f"in cell {cell}")] += 1
+                continue
             values = " ".join(value.text or "" for value in item.find("values"))
             numbers = [float(n) for n in re.findall(r"-?\d+(?:\.\d+)?", values.split(":", 1)[-1])]
             if len(numbers) < 2:
