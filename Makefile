@@ -358,7 +358,7 @@ KIT_REF      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_KLAYOUT  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: finish gds handoff layout-checks layout-checks-fail scan-shift-final \
+.PHONY: finish gds handoff layout-checks layout-checks-fail scan-shift-final equiv-final \
         check-decap check-decap-fails check-spares check-spares-fails \
         check-utilization check-utilization-fails check-port-clocks check-port-clocks-fails
 
@@ -586,7 +586,12 @@ check-port-clocks-fails: $(CHECK_DEF)
 scan-shift-final: $(CHECK_DEF)
 	$(MAKE) --no-print-directory scan-shift VERIF_DIR=build/verif_final SCAN_DEF=$<
 
-layout-checks: check-decap check-spares check-utilization check-port-clocks scan-shift-final
+# Equivalence of the final layout's netlist to the RTL, in a folder of
+# its own.
+equiv-final: $(CHECK_DEF)
+	$(MAKE) --no-print-directory equiv VERIF_DIR=build/verif_final LAST_DEF=$<
+
+layout-checks: check-decap check-spares check-utilization check-port-clocks scan-shift-final equiv-final
 layout-checks-fail: check-decap-fails check-spares-fails check-utilization-fails check-port-clocks-fails
 
 # ------------------------------------------------------------------ sign-off
