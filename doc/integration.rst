@@ -140,28 +140,28 @@ view is the kit's at -55 °C, the nearest that it has.
      - Temperature
      - RC corner
      - Capacitance factor
-     - Wire capacitance
+     - Wire capacitance (run r10)
    * - ``slow_1p08V_125C``
      - 1.08 V
      - 3.0 V
      - 125 °C
      - max
      - 1.12
-     - 311.3 pF
+     - 309.8 pF
    * - ``typ_1p20V_25C``
      - 1.20 V
      - 3.3 V
      - 25 °C
      - nom
      - 1.00
-     - 278.0 pF
+     - 276.6 pF
    * - ``fast_1p32V_m40C``
      - 1.32 V
      - 3.6 V
      - -40 °C
      - min
      - 0.88
-     - 244.6 pF
+     - 243.4 pF
 
 Every SPEF comes from one extraction with the flow platform's rules
 (``rcx_patterns.rules``), which hold a nominal model only. As in

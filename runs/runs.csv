@@ -8,3 +8,4 @@ r06,d3359ff,fill and decks,,,,,0,,,r06_fill_and_mutants.rst
 r07,55f4cef,whole sign-off,0.856,0.0,0.096,11,0,41600,757447,r07_signoff_pass.rst
 r08,7d30620,release sign-off,0.856,0.0,0.096,11,0,41600,757447,r07_signoff_pass.rst
 r09,ebaeba0,whole sign-off,0.856,0.0,0.096,11,0,41600,757447,r09_fill_width.rst
+r10,215b4f8,whole sign-off,0.969,0.0,0.088,10,0,41657,757258,r10_release.rst

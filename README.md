@@ -13,51 +13,67 @@ clock configures the chip and starts memory BIST.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of runs r07 and r09 (commits 55f4cef and ebaeba0): pads with
-their IOVDD gaps, the eight SRAMs, the kept south-west corner, the TopMetal
-grid and the routing.*
+*Routed layout of run r10 (commit 215b4f8): pads with their IOVDD gaps,
+the eight SRAMs, the kept south-west corner, the TopMetal grid and the
+routing.*
 
 ## Status
 
-The chip is **signed off**. The whole sign-off run r07 (commit 55f4cef),
-built from an empty build folder with `make signoff`, ended with SIGNOFF
-PASS, 29 checks passed and none pending, and its figures are recorded in
-runs/signoff.csv; that build also passed at the release bars (commit
-7d30620). The kit's extra DRC rules, run on that GDS outside the sign-off
-command, then found the metal fill bars narrower than the 1 um minimum
-fill width. Run r09 (commit ebaeba0) widened them, rebuilt the GDS and
-passed the whole sign-off again, 30 checks with the record check, whose
-figures were unchanged. The table gives each target against the measured
-figures of these runs.
+The chip is **signed off**. Run r10 (commit 215b4f8), built from an
+empty build folder with `make signoff SIGNOFF_ARGS=--record`, ended
+with SIGNOFF PASS, 29 checks passed and none pending, and set the
+figures in runs/signoff.csv; see
+[runs/r10_release.rst](runs/r10_release.rst). The release runs of 1.0
+are built from this commit. The table gives each target against the
+figures of r10.
 
-| Target | Limit | Measured (r07, r09) | State |
+| Target | Limit | Measured (r10) | State |
 |---|---|---|---|
 | Engine cycles per symbol | at most 10 | 10 | met |
 | Pin-to-pin latency | at most 24 core cycles | 22 | met |
-| Setup at slow, every mode, 5% OCV | slack >= 0 | +0.856 ns | met |
-| Hold at fast, every mode | slack >= 0 | +0.096 ns | met |
-| Static IR drop per rail | 1.6% at the peak workload | 0.56% (62.5 mW) | met |
-| Decap | 60% of the open row area | 66.1% (own check) | met |
+| Setup at slow, every mode, 5% OCV | slack >= 0 | +0.969 ns | met |
+| Hold at fast, every mode | slack >= 0 | +0.088 ns | met |
+| Static drop per rail | under 2% at 1.25 times the peak workload's power, checked as 1.6% (19.2 mV) at that power | VDD 0.55% (6.62 mV), VSS 0.35% (4.17 mV) at 62.5 mW, bench run test=workload (all four antennas, a swap at each of 11 boundaries, 3 field-sync captures, 130 of 130 taps adapting) | met |
+| Sample register clock spread | at most 150 ps at slow | 89 ps at slow, 40 ps at fast (own check) | met |
+| Decap | 60% of the open row area | 66.0% (own check) | met |
 | Spare cells | 1.5% of instances, 200 um | 1.73%, farthest 153 um (own check) | met |
 | Antenna | 0 | 0 | met |
-| DRC on the GDS with fill | 0 | 0 (r09); the extra rules, run apart on r07's GDS, marked only the fill bars, since widened, and the kit's own cells | met |
+| DRC on the GDS with fill | 0 | 0 (sign-off); the kit's whole deck with its extra rules: 0 markers outside the kit's own cells on r09's GDS, r10's result below | met |
 | LVS | 0 errors | pass | met |
+| Equivalence of the final netlist to the RTL | every compare point proved | 2,006 of 2,006 (own equivalence check); the sign-off's rtl check proves 21,340 of 21,459 and leaves 119 to random cycles | open in part |
 | BIST and scan shift on the final netlist | pass | every bench run, BIST and the planted faults included, passes on the final netlist (gatesim check); scan shift through all four chains passes (own check) | met |
 | Mutants | 26 of 30, 14 of 20 | 29, 20 | met |
 | Coverage | 90% of lines and branches | 98.4%, 96.7% | met |
 | Cells | about 32,000 (limit 64,000) | 30,262 logic cells, FB_LANES 10 | met |
 
-Left open or unchecked: the kit's extra DRC rules, which the sign-off
-command leaves out at this size, were not run again on r09's GDS (they take
-over two hours); inside the kit's own cells they mark the SRAMs' Metal1
-pins off the 5 nm grid and recommended rules of the bond pads. The SRAMs,
-pads and bond pads are black boxes to DRC and LVS. The I/O pads' own
-current is left out of the IR drop. The RTL check proves 21,338 of 21,459
-compare points and holds the other 121 (delta registers of the feedforward
-lanes) over 20,000 random cycles. One mutant, the lost reset of the bank
-controller's count, survives because every use of that count waits for
-the start of a transfer, which clears it. Run records are in
-[runs/](runs/).
+The kit's whole DRC deck was running on r10's GDS when this was written.
+
+The hand-off holds each corner's SPEF at the RC corner that sign-off
+times it at (309.8, 276.6 and 243.4 pF at slow, typical and fast) and
+each corner's Liberty written from its own SPEF; doc/integration.rst
+lists every view with its corner, RC corner and mode.
+
+Left open or unchecked:
+
+- The sign-off's rtl check leaves 119 of 21,459 compare points (the
+  feedforward lanes' delta, rounding and product registers and the
+  engine's first adder group) to 64 random runs of 20,000 cycles, since
+  its SAT sweep cannot decide radix-4 products against its own mapping.
+  Synthesis settings and RTL forms tried on test miters did not change
+  that. The project's equivalence check proves all of them on the final
+  netlist.
+- Inside the kit's own cells the whole deck marks the SRAMs' Metal1 pins
+  off the 5 nm grid (6,144) and recommended pad rules of the pad cells
+  and bond pads (Pad.fR 724, Pad.kR 576, Pad.d1R 4).
+- The SRAMs, pads and bond pads are black boxes to the sign-off's DRC
+  and LVS.
+- The I/O pads' own current is left out of the static drop, and IOVDD
+  and IOVSS are not analysed.
+- One mutant, the lost reset of the bank controller's count, survives
+  because every use of that count waits for the start of a transfer,
+  which clears it.
+
+Run records are in [runs/](runs/).
 
 ## RTL freeze
 
@@ -89,7 +105,8 @@ their versions and which one runs each step are in [tools/README.rst](tools/READ
 | `make flow-ci` | the flow through placement with its checks |
 | `make early` | the early sign-off run on the placed layout |
 | `make gds` | the routed, filled GDS with seal ring |
-| `make layout-checks` | decap, spare cells, starting utilization, port-register clocks and scan shift on the final netlist |
+| `make layout-checks` | decap, spare cells, starting utilization, port-register clocks, and scan shift and equivalence on the final netlist |
+| `make kit-drc` | the kit's whole DRC deck on the final GDS (over two hours), with its markers counted by kit cell |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and the pad and spare-cell maps |
 | `make unit`, `make equiv`, `make reset-check`, `make scan-shift` | the project's own checks |
 | `make signoff` | the whole chain from the RTL, the project's own checks and the whole sign-off |
