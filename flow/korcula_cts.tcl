@@ -90,15 +90,16 @@ foreach net [clock_network $clock_roots] {
   }
   lappend mended "[$net getName] ([llength $loads] loads)"
 }
+
 # ------------------------------------------------------------------ sample clock edges
 # The input pad passes smp_clk's falling edge about 0.6 ns later than
 # its rising edge at the slow corner, and the tree builder puts the
 # falling-edge registers' inverters at its leaves, so those registers
 # would see their clock 0.5 ns after the rising-edge ones, and the hold
 # padding on the sample inputs would pay for it. Their inverters are
-# taken off the leaves and hung on the trunk of the sample tree, the
-# trunk below them gets buffers while the rising-edge registers are
-# still early, and early leaves get one buffer more each.
+# taken off the leaves and hung on the net that feeds the sample tree's
+# trunk driver, the trunk gets buffers while the rising-edge registers
+# are still early, and early leaves get one buffer more each.
 set_propagated_clock [all_clocks]
 set smp_period [get_property [get_clocks smp_clk] period]
 
@@ -206,7 +207,7 @@ while {1} {
 }
 set trunk_loads [lmap iterm [$trunk getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 
-# falling-edge registers onto inverters on the trunk
+# falling-edge registers onto their own inverters
 set old_inverters {}
 set falling {}
 foreach inst $samples {
