@@ -330,7 +330,35 @@ fail the new check. The capture counts come from the bench's model,
 since the bench may not probe the design; the chip's own capture is seen
 only through sym_field and the read-back.
 
-7 Not checked
+7 Release runs
+==============
+
+Release 1.0 is commit ``b9926e4``, which differs from r10's commit in
+scripts, documents and comments only. It was cloned into a new folder
+and built from an empty build folder with ``make signoff`` (run r11, 26
+minutes). The project's checks passed, the final netlist's equivalence
+and scan shift included, and the sign-off command ended with SIGNOFF
+PASS, 30 checks passed with the record check, whose 17 figures equalled
+r10's. ``signoff run signoff/korcula.toml --release`` on that build (run
+r12, 18 minutes, its own output folder) ended with SIGNOFF PASS, 30
+checks passed. Its DRC item notes that the kit's extra rules are not run
+in a release of over 10,000 cells; section 1 gives them.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1065 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS korcula: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+r11's GDS has the size of r10's but differs from it byte for byte, in
+the order of its shapes and in its dates, and ``scripts/same_layout.py``
+found the two the same layout in every cell, layer and shape. Its final
+DEF equals r10's byte for byte. The kit's deck run on r10's GDS
+therefore stands for the released GDS. CI passed from a fresh clone of
+the release commit with an empty HOME in 9 minutes 48 seconds.
+
+8 Not checked
 =============
 
 - The SRAMs, pad cells and bond pads are black boxes to the sign-off's

@@ -19,15 +19,19 @@ routing.*
 
 ## Status
 
-The chip is **signed off**. Run r10 (commit 215b4f8), built from an
-empty build folder with `make signoff SIGNOFF_ARGS=--record`, ended
-with SIGNOFF PASS, 29 checks passed and none pending, and set the
-figures in runs/signoff.csv; see
-[runs/r10_release.rst](runs/r10_release.rst). The release runs of 1.0
-are built from this commit. The table gives each target against the
-figures of r10.
+**Release 1.0** is commit b9926e4. A fresh clone of it, built from an
+empty build folder with `make signoff` (run r11), passed the project's
+checks and ended with SIGNOFF PASS, 30 checks passed with the record
+check and none pending; `signoff run signoff/korcula.toml --release` on
+that build (run r12) ended with SIGNOFF PASS, 30 checks passed. Run r10
+(commit 215b4f8), a clean build of the same layout with `--record`, set
+the figures in runs/signoff.csv, and r11's layout equals r10's. The
+release, its items and the attempts behind them are recorded in
+[runs/r10_release.rst](runs/r10_release.rst). The table gives each
+target against the figures of these runs, which are the same in r10,
+r11 and r12.
 
-| Target | Limit | Measured (r10) | State |
+| Target | Limit | Measured (r10 to r12) | State |
 |---|---|---|---|
 | Engine cycles per symbol | at most 10 | 10 | met |
 | Pin-to-pin latency | at most 24 core cycles | 22 | met |
@@ -36,7 +40,7 @@ figures of r10.
 | Static drop per rail | under 2% at 1.25 times the peak workload's power, checked as 1.6% (19.2 mV) at that power | VDD 0.55% (6.62 mV), VSS 0.35% (4.17 mV) at 62.5 mW, bench run test=workload (all four antennas, a swap at each of 11 boundaries, 3 field-sync captures, 130 of 130 taps adapting) | met |
 | Sample register clock spread | at most 150 ps at slow | 89 ps at slow, 40 ps at fast (own check) | met |
 | Decap | 60% of the open row area | 66.0% (own check) | met |
-| Spare cells | 1.5% of instances, 200 um | 1.73%, farthest 153 um (own check) | met |
+| Spare cells | 1.5% of instances, 200 um | 1.73%, farthest 149 um (own check) | met |
 | Antenna | 0 | 0 | met |
 | DRC on the GDS with fill | 0 | 0 (sign-off); the kit's whole deck with its extra rules: 0 markers outside the kit's own cells on r09's GDS, r10's result below | met |
 | LVS | 0 errors | pass | met |
