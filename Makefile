@@ -494,7 +494,7 @@ kit-drc: $(FLOW_DIR)/final.gds
 	-PDK=ihp-sg13g2 python3 $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(abspath $<) --topcell=korcula_chip \
 	  --run_dir=$(abspath $(KIT_DRC_DIR))/run --mp=4 --antenna > $(KIT_DRC_DIR)/run.log 2>&1
 	@grep -q 'Total DRC Run time' $(KIT_DRC_DIR)/run.log || { tail -20 $(KIT_DRC_DIR)/run.log; echo "kit DRC did not finish"; exit 1; }
-	@ls $(KIT_DRC_DIR)/run/*_sg13g2_maximal.lyrdb > /dev/null 2>&1 || { echo "kit DRC wrote no extra-rule report"; exit 1; }
+	@grep -q 'maximum ruleSet completed' $(KIT_DRC_DIR)/run/*_sg13g2_maximal.log || { echo "kit DRC did not finish its extra rules"; exit 1; }
 	$(MAKE) --no-print-directory drc-markers
 
 drc-markers:
