@@ -96,8 +96,26 @@ The markers inside the kit's cells are given in the next table.
      - bondpad_70x70, beside its I/O cell
      - 4
 
-The deck is running on r10's GDS (SHA-256 ``cbf0c33d…0150847``) at the
-time of this record. Its result is added below when it ends.
+``make kit-drc`` then ran the deck on r10's GDS, the layout of release
+1.0 (section 7), in 129 minutes: the extra rules took 129 minutes on
+one core and the 38 other tables ran beside them. It left the same
+7,448 markers, by rule and cell exactly as in the table above, and 0
+outside the kit's cells.
+
+.. code-block:: text
+
+   Pad.d1R                      bondpad_70x70                               4
+   Pad.kR                       bondpad_CDNS_701964819630                 576
+   metal1_pin_Offgrid           RM_IHPSG13_1P_256x64_c2_bm_bist          4096
+   metal1_pin_Offgrid           RM_IHPSG13_1P_512x32_c2_bm_bist          2048
+   drc_markers: 1 report databases, 7448 markers inside kit cells, 0 outside
+
+The target itself stopped after the deck, because it looked for the
+extra rules' own report, which the deck merges into one report when it
+ends. The count was run by hand on that report with
+``make drc-markers``, and the target now reads the extra rules' log
+instead. With one marker moved into the core, ``make drc-markers-fails``
+saw the count fail.
 
 2 Equivalence
 =============

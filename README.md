@@ -42,15 +42,13 @@ r11 and r12.
 | Decap | 60% of the open row area | 66.0% (own check) | met |
 | Spare cells | 1.5% of instances, 200 um | 1.73%, farthest 149 um (own check) | met |
 | Antenna | 0 | 0 | met |
-| DRC on the GDS with fill | 0 | 0 (sign-off); the kit's whole deck with its extra rules: 0 markers outside the kit's own cells on r09's GDS, r10's result below | met |
+| DRC on the GDS with fill | 0 | 0 (sign-off); the kit's whole deck with its extra rules and antenna tables: 0 markers outside the kit's own cells on the released GDS | met |
 | LVS | 0 errors | pass | met |
 | Equivalence of the final netlist to the RTL | every compare point proved | 2,006 of 2,006 (own equivalence check); the sign-off's rtl check proves 21,340 of 21,459 and leaves 119 to random cycles | open in part |
 | BIST and scan shift on the final netlist | pass | every bench run, BIST and the planted faults included, passes on the final netlist (gatesim check); scan shift through all four chains passes (own check) | met |
 | Mutants | 26 of 30, 14 of 20 | 29, 20 | met |
 | Coverage | 90% of lines and branches | 98.4%, 96.7% | met |
 | Cells | about 32,000 (limit 64,000) | 30,262 logic cells, FB_LANES 10 | met |
-
-The kit's whole DRC deck was running on r10's GDS when this was written.
 
 The hand-off holds each corner's SPEF at the RC corner that sign-off
 times it at (309.8, 276.6 and 243.4 pF at slow, typical and fast) and
