@@ -48,7 +48,7 @@ figures below to runs/signoff.csv. The last lines of its report were these.
      - 1.121 ns, 0.469 ns
      - 0.089 ns, 0.040 ns
    * - Power on the workload, drop on VDD and VSS
-     - 62.5 mW, 0.56%, not read
+     - 62.5 mW, 0.56% (6.69 mV), 0.35% (4.17 mV)
      - 62.5 mW, 0.55% (6.62 mV), 0.35% (4.17 mV)
    * - Placed cells, cell area, utilization
      - 41,600, 757,447 um2, 53.3%
@@ -112,9 +112,8 @@ outside the kit's cells.
 
 The target itself stopped after the deck, because it looked for the
 extra rules' own report, which the deck merges into one report when it
-ends. The count was run by hand on that report with
-``make drc-markers``, and the target now reads the extra rules' log
-instead. With one marker moved into the core, ``make drc-markers-fails``
+ends. ``make drc-markers`` then counted that report, and the target now
+reads the extra rules' log instead. With one marker moved into the core, ``make drc-markers-fails``
 saw the count fail.
 
 2 Equivalence
@@ -230,9 +229,9 @@ the edge, so most delay cells stay.
 5 Worst paths and clocks
 ========================
 
-The tables were written by ``scripts/run_summary.py`` from r10's
-sign-off timing reports and from the layout's own clock latency
-reports, which time the router's extraction.
+The tables condense the output of ``scripts/run_summary.py``, which
+reads r10's sign-off timing reports and the layout's own clock latency
+reports. The latter time the router's extraction.
 
 .. list-table:: Worst setup path of each mode at the slow corner
    :header-rows: 1
