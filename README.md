@@ -70,7 +70,9 @@ Left open or unchecked:
 - The SRAMs, pads and bond pads are black boxes to the sign-off's DRC
   and LVS.
 - The I/O pads' own current is left out of the static drop, and IOVDD
-  and IOVSS are not analysed.
+  and IOVSS are not analysed. The workload's power is the average over
+  the whole run, power-on included, and its field-sync captures are
+  counted in the bench's model, since the bench may not probe the chip.
 - One mutant, the lost reset of the bank controller's count, survives
   because every use of that count waits for the start of a transfer,
   which clears it.
