@@ -162,6 +162,11 @@ ignores ``ring_din`` and ``ring_load`` at the first two rising edges after
 The frame is laid out as follows. Reserved bits are ignored when written and
 read as 0.
 
+Release 1.1 gives bit 7, reserved in release 1.0, to ``adapt_hold``. Release
+1.0 ignored a write to it, so a host written for release 1.0 may write it as 1
+and would then stop adaptation without any error: hosts written for release
+1.0 must write bit 7 as 0.
+
 .. list-table:: Frame
    :header-rows: 1
 
@@ -201,10 +206,10 @@ read as 0.
      - 0
      - 0 to 1 starts a BIST run; the equalizer stays in reset until it is written 0
    * - 7
-     - reserved
-     -
-     -
-     -
+     - ``adapt_hold``
+     - rw
+     - 0
+     - holds adaptation: no LMS update changes a tap of the active set (section 2.3)
    * - 19:8
      - ``hyst``
      - rw
@@ -324,6 +329,36 @@ read as 0.
 The read-only fields are reset by ``rst_n``, as the core state they show. The
 control fields are reset by ``ring_rst_n`` alone.
 
+2.3 Adaptation hold
+-------------------
+
+``adapt_hold`` reaches the core with the frame's other control fields, on the
+same update. While the core's copy is 1, no LMS update changes a tap of the
+active set, in either filter, whether decision-directed or trained on the
+field sync. Everything else goes on as with the hold at 0: symbols, decisions,
+soft symbols, scoring, antenna decisions, swaps, the fallback refresh,
+captures and BIST runs.
+
+The engine takes the hold once a symbol, where it decides whether the symbol
+updates its taps, so each symbol updates all of its taps or none. A hold that
+reaches the core while a symbol is in progress acts from the next symbol.
+
+A swap while the hold is 1 stores the outgoing set under the usual rule (its
+working flag is set only if ``err_avg`` is at most ``bad_thr``) and loads the
+incoming set, which is then held. A host that must keep the held set through a
+disturbance, which would otherwise raise ``err_avg`` and swap the antenna
+away, sets ``force_en`` with ``force_ant`` equal to the active antenna for as
+long as it holds; with the hold alone, the set that a later swap brings back
+is the stored one that the valid flags select, possibly the fallback or the
+default set.
+
+The field is a control field: ``rst_n``, ``eq_srst`` and BIST runs keep it,
+and ``ring_rst_n`` alone clears it. After ``rst_n`` or a BIST run the taps are
+the default set, and stay so while the hold is 1. After ``eq_srst`` the taps
+are the default set until a swap loads a stored set, which is then held.
+After ``ring_rst_n`` adaptation resumes at the first symbol after the core's
+copy returns to 0.
+
 3 Resets
 ========
 
@@ -337,15 +372,15 @@ reaches.
    * - Reset
      - Effect
    * - ``rst_n``
-     - Every domain but the ring. Outputs ``sym_valid``, ``sym_seg``, ``sym_field`` and ``sym_data`` go to 0 and ``status`` to 0. The sample port drops transfers. Taps return to the default set, the active antenna to 0, all eight valid flags are cleared, acquisition, scores, counts and BIST results are cleared. Control fields keep their values.
+     - Every domain but the ring. Outputs ``sym_valid``, ``sym_seg``, ``sym_field`` and ``sym_data`` go to 0 and ``status`` to 0. The sample port drops transfers. Taps return to the default set, the active antenna to 0, all eight valid flags are cleared, acquisition, scores, counts and BIST results are cleared. Control fields keep their values, ``adapt_hold`` too: while it is 1 the taps stay the default set.
    * - ``ring_rst_n``
-     - The ring and the core's copies of the control fields, which return to their defaults on both sides. ``ring_dout`` is 0 during it. Since ``smp_srst``, ``eq_srst`` and ``bist_start`` return to 0, a soft reset or a BIST run in progress ends. Nothing else changes.
+     - The ring and the core's copies of the control fields, which return to their defaults on both sides. ``ring_dout`` is 0 during it. Since ``smp_srst``, ``eq_srst`` and ``bist_start`` return to 0, a soft reset or a BIST run in progress ends, and since ``adapt_hold`` returns to 0, adaptation resumes at the first symbol after the core's copy is reset. Nothing else changes.
    * - ``smp_srst``
      - The sample interface alone. Transfers are dropped and no bundles reach the core. After release the stream aligns at the next ``smp_sync`` and the hold-off follows. Taps, valid flags and scores keep their values.
    * - ``eq_srst``
-     - The equalizer datapath. ``sym_valid``, ``sym_seg`` and ``sym_field`` are 0, ``status`` is 0, the taps return to the default set, the active antenna to 0, acquisition, the PN63 sign, scores and the dwell count are cleared, and incoming bundles are discarded. ``swap_count`` and ``align_loss`` keep their values. Valid flags keep their values, except the flag of a set whose store was cut short, which stays clear. After release the datapath starts at the next bundle of index 0 with the hold-off.
+     - The equalizer datapath. ``sym_valid``, ``sym_seg`` and ``sym_field`` are 0, ``status`` is 0, the taps return to the default set, the active antenna to 0, acquisition, the PN63 sign, scores and the dwell count are cleared, and incoming bundles are discarded. ``swap_count`` and ``align_loss`` keep their values. Valid flags keep their values, except the flag of a set whose store was cut short, which stays clear. After release the datapath starts at the next bundle of index 0 with the hold-off. ``adapt_hold`` keeps its value: while it is 1 the taps stay the default set until a swap loads a stored set, which is then held.
    * - BIST run
-     - As ``eq_srst``, and all eight valid flags are cleared.
+     - As ``eq_srst``, and all eight valid flags are cleared. ``adapt_hold`` keeps its value: while it is 1 the taps stay the default set.
 
 No port accepts a transfer while the logic behind it is in reset. Sample
 transfers launched in the first two ``smp_clk`` periods after ``rst_n`` rises
@@ -380,6 +415,9 @@ Requests that meet on one register or resource have the outcomes below.
    * - control fields
      - ring write and core use
      - a frame's fields reach the core together; a value changed in the cycle of a decision is taken either before or after it, which is free
+   * - tap file
+     - LMS update and ``adapt_hold`` write
+     - a symbol updates all of its taps or none: a hold that reaches the core during a symbol acts from the next symbol; which symbol first sees the change is free within the control-field rule above
    * - active antenna
      - decision and ``force_ant`` write
      - the forced antenna is taken at the first decision after the core sees the write

@@ -105,6 +105,7 @@ module korcula_core
   logic        cfg_smp_srst;
   logic        cfg_eq_srst;
   logic        cfg_bist_start;
+  logic        cfg_adapt_hold;
   logic [11:0] cfg_hyst;
   logic [7:0]  cfg_dwell;
   logic [8:0]  cfg_field_len;
@@ -145,6 +146,7 @@ module korcula_core
     .cfg_smp_srst     (cfg_smp_srst),
     .cfg_eq_srst      (cfg_eq_srst),
     .cfg_bist_start   (cfg_bist_start),
+    .cfg_adapt_hold   (cfg_adapt_hold),
     .cfg_hyst         (cfg_hyst),
     .cfg_dwell        (cfg_dwell),
     .cfg_field_len    (cfg_field_len),
@@ -298,6 +300,7 @@ module korcula_core
     .bnd_take      (bnd_take),
     .cfg_mu_ff     (cfg_mu_ff),
     .cfg_mu_fb     (cfg_mu_fb),
+    .cfg_adapt_hold (cfg_adapt_hold),
     .cfg_lock_thr  (cfg_lock_thr),
     .cfg_fb_thr    (cfg_fb_thr),
     .active_ant    (active_ant),

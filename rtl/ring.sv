@@ -19,6 +19,7 @@ module ring (
   output logic        cfg_smp_srst,
   output logic        cfg_eq_srst,
   output logic        cfg_bist_start,
+  output logic        cfg_adapt_hold,
   output logic [11:0] cfg_hyst,
   output logic [7:0]  cfg_dwell,
   output logic [8:0]  cfg_field_len,
@@ -42,8 +43,8 @@ module ring (
   input  logic        st_bist_busy
 );
 
-  // Control defaults by frame bit. Bit 7 is reserved and has no register.
-  localparam logic [6:0]    FLAGS_DEFAULT  = 7'd0;
+  // Control defaults by frame bit.
+  localparam logic [7:0]    FLAGS_DEFAULT  = 8'd0;
   localparam logic [99:8]   FIELDS_DEFAULT = {15'd5000, 16'd40000, 8'd32, 8'd96, 8'd48,
                                               4'd12, 4'd12, 9'd313, 8'd16, 12'd64};
   localparam logic [158:112] STATUS_DEFAULT = {1'b0, 8'd0, 8'd0, 1'b0, 8'd0, 8'd0, 8'd255,
@@ -53,7 +54,7 @@ module ring (
   logic [159:0]   frame;
   logic           write;
   logic           control_clk;
-  logic [6:0]     flags_q;
+  logic [7:0]     flags_q;
   logic [99:8]    fields_q;
   logic           control_toggle_q;
   logic           status_clk;
@@ -67,7 +68,7 @@ module ring (
   logic           control_seen_q;
   logic           control_update;
   logic           cfg_clk;
-  logic [6:0]     cfg_flags_q;
+  logic [7:0]     cfg_flags_q;
   logic [99:8]    cfg_fields_q;
   logic           request;
   logic           request_seen_q;
@@ -87,8 +88,7 @@ module ring (
   assign frame[158:112] = status_q;
   assign frame[111:100] = 12'd0;
   assign frame[99:8]    = write ? sr_q[99:8] : fields_q;
-  assign frame[7]       = 1'b0;
-  assign frame[6:0]     = write ? sr_q[6:0] : flags_q;
+  assign frame[7:0]     = write ? sr_q[7:0] : flags_q;
 
   // shift register
   always_ff @(posedge ring_clk or negedge ring_rst_n_sync) begin
@@ -117,7 +117,7 @@ module ring (
       fields_q         <= FIELDS_DEFAULT;
       control_toggle_q <= 1'b0;
     end else begin
-      flags_q          <= sr_q[6:0];
+      flags_q          <= sr_q[7:0];
       fields_q         <= sr_q[99:8];
       control_toggle_q <= ~control_toggle_q;
     end
@@ -222,6 +222,7 @@ module ring (
   assign cfg_smp_srst   = cfg_flags_q[4];
   assign cfg_eq_srst    = cfg_flags_q[5];
   assign cfg_bist_start = cfg_flags_q[6];
+  assign cfg_adapt_hold = cfg_flags_q[7];
   assign cfg_hyst       = cfg_fields_q[19:8];
   assign cfg_dwell      = cfg_fields_q[27:20];
   assign cfg_field_len  = cfg_fields_q[36:28];

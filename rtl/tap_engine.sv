@@ -16,6 +16,7 @@ module tap_engine
   output logic         bnd_take,
   input  logic [3:0]   cfg_mu_ff,
   input  logic [3:0]   cfg_mu_fb,
+  input  logic         cfg_adapt_hold,
   input  logic [7:0]   cfg_lock_thr,
   input  logic [7:0]   cfg_fb_thr,
   input  logic [1:0]   active_ant,
@@ -57,6 +58,7 @@ module tap_engine
   logic       swap_window_q;
   logic [1:0] window_history_q;
   logic [7:0] hold_left_q;
+  logic       adapt_hold_q;
   logic       at_wait;
   logic       interlock;
   logic       take;
@@ -76,8 +78,10 @@ module tap_engine
   assign hold_now  = !started_q || bnd_realign || (hold_left_q != '0);
 
   // A realigned bundle is known only at its take, after most of its own
-  // updates, so the updates it stops begin with the next symbol.
-  assign update_en = started_q && (hold_left_q == '0) && !window_q && (window_history_q == 2'b00);
+  // updates, so the updates it stops begin with the next symbol. The
+  // adaptation hold is sampled at the take too, so that a symbol updates
+  // all of its taps or none.
+  assign update_en = started_q && (hold_left_q == '0) && !window_q && (window_history_q == 2'b00) && !adapt_hold_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,13 +120,16 @@ module tap_engine
       started_q        <= 1'b0;
       hold_left_q      <= '0;
       window_history_q <= '0;
+      adapt_hold_q     <= 1'b0;
     end else if (clear) begin
       started_q        <= 1'b0;
       hold_left_q      <= '0;
       window_history_q <= '0;
+      adapt_hold_q     <= 1'b0;
     end else if (take) begin
       started_q        <= 1'b1;
       window_history_q <= {window_history_q[0], window_q};
+      adapt_hold_q     <= cfg_adapt_hold;
       if (!started_q || bnd_realign) begin
         hold_left_q <= 8'(NHOLD - 1);
       end else if (hold_left_q != '0) begin
