@@ -340,17 +340,53 @@ ci:
 	done
 
 # ==================================================================
+# Release 1.0, rebuilt from its commit
+# ==================================================================
+
+# Release 1.1 is a metal-only change of release 1.0's routed layout. The
+# start is rebuilt from the release commit's own files in a folder of its
+# own, with the thread count of the release runs, which the flow repeats
+# byte for byte.
+BASE_COMMIT  ?= b9926e4
+BASE_DIR     ?= build/base
+BASE_THREADS  = 4
+BASE_SRC      = $(BASE_DIR)/src
+BASE_FLOW     = $(BASE_SRC)/build/flow/korcula
+BASE_FINISH   = $(BASE_SRC)/build/finish
+
+.PHONY: base
+
+$(BASE_DIR)/commit.stamp: FORCE
+	@mkdir -p $(BASE_DIR)
+	@git rev-parse --verify $(BASE_COMMIT)^{commit} > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BASE_FLOW)/final.gds: $(BASE_DIR)/commit.stamp
+	rm -rf $(BASE_SRC)
+	mkdir -p $(BASE_SRC)
+	git archive $$(cat $<) | tar -x -C $(BASE_SRC)
+	cd $(BASE_SRC) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	  $(MAKE) build/flow/korcula/final.gds THREADS=$(BASE_THREADS) > ../build.log 2>&1 \
+	  || (tail -20 ../build.log; exit 1)
+	sha256sum $(BASE_FLOW)/final.def $(BASE_FLOW)/final.gds
+
+$(BASE_FLOW)/final.def $(BASE_FLOW)/final.odb $(BASE_FINISH)/fill.gds: $(BASE_FLOW)/final.gds
+
+base: $(BASE_FLOW)/final.gds
+
+# ==================================================================
 # Finishing, GDS, hand-off views and the layout's own checks
 # ==================================================================
 
-# FINISH_IN is the routed database that the finishing stage starts from.
-# The GDS work files (seal ring, keep-outs, fill) stay in FINISH_WORK.
+# FINISH_IN is the routed database that the finishing stage of a fresh
+# layout starts from. The GDS work files (seal ring, keep-outs, fill)
+# stay in FINISH_WORK.
 FINISH_IN   ?= $(FLOW_DIR)/10_eco.odb
 FINISH_WORK ?= build/finish
 HANDOFF_DIR ?= build/handoff
 MAP_COPIES  ?= doc/maps
 CHECK_DEF   ?= $(FLOW_DIR)/final.def
-START_DEF   ?= $(FLOW_DIR)/1_floorplan.def
+START_DEF   ?= $(BASE_FLOW)/1_floorplan.def
 KLAYOUT     ?= klayout
 FILL_THREADS ?= 6
 
@@ -358,19 +394,33 @@ KIT_REF      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_KLAYOUT  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: finish gds handoff layout-checks layout-checks-fail scan-shift-final equiv-final \
+.PHONY: finish metal-eco gds handoff layout-checks layout-checks-fail scan-shift-final equiv-final \
         check-decap check-decap-fails check-spares check-spares-fails \
         check-utilization check-utilization-fails check-port-clocks check-port-clocks-fails
 
-# ------------------------------------------------------------------ finishing stage
-$(FLOW_DIR)/final.stamp: $(FINISH_IN:.odb=.def) flow/korcula_finish.tcl $(FLOW_COMMON) FORCE
+# ------------------------------------------------------------------ finishing stage of a fresh layout
+$(FLOW_DIR)/fresh.stamp: $(FINISH_IN:.odb=.def) flow/korcula_finish.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.stamp
-	KORCULA_FINISH_IN=$(FINISH_IN) $(PNR_RUN) flow/korcula_finish.tcl > $(FLOW_DIR)/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final.log; exit 1)
-	$(call no_unmatched,$(FLOW_DIR)/final.log)
+$(FLOW_DIR)/fresh.def: $(FLOW_DIR)/fresh.stamp
+	KORCULA_FINISH_IN=$(FINISH_IN) $(PNR_RUN) flow/korcula_finish.tcl > $(FLOW_DIR)/fresh.log 2>&1 || (tail -20 $(FLOW_DIR)/fresh.log; exit 1)
+	$(call no_unmatched,$(FLOW_DIR)/fresh.log)
 
-finish: $(FLOW_DIR)/final.def
+finish: $(FLOW_DIR)/fresh.def
+
+# ------------------------------------------------------------------ metal-only ECO
+# Release 1.1: the adaptation hold on release 1.0's spare cells, wired in
+# the metal and via layers alone. The stage log lists each spare used.
+$(FLOW_DIR)/final.stamp: $(BASE_FLOW)/final.def flow/korcula_metal_eco.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb &: $(FLOW_DIR)/final.stamp
+	KORCULA_BASE_DB=$(BASE_FLOW)/final.odb $(PNR_RUN) flow/korcula_metal_eco.tcl > $(FLOW_DIR)/final.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/final.log; exit 1)
+	$(call no_unmatched,$(FLOW_DIR)/final.log)
+	grep -E '^korcula: ' $(FLOW_DIR)/final.log | grep -vE 'parasitics of' > $(FLOW_DIR)/eco_record.txt
+
+metal-eco: $(FLOW_DIR)/final.def
 
 # ------------------------------------------------------------------ GDS
 # The cells' layouts are the kit's (the bond pad's is the flow

@@ -10,6 +10,17 @@ synth = "build/flow/korcula/synth.v"
 def = "build/flow/korcula/final.def"
 gds = "build/flow/korcula/final.gds"
 
+# ------------------------------------------------------------------ frozen
+# Release 1.1 changes release 1.0's routed layout in the metal and via
+# layers alone. The router lays the changed nets anew on Metal1 to
+# Metal3 and moves a few neighbours' wires on Metal4 to make way, so the
+# layers above Via3, which the check holds, keep release 1.0's shapes.
+[frozen]
+start = "build/base/src/build/flow/korcula/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.1 adds the adaptation hold on release 1.0's spare cells, in metal only"
+
 # ------------------------------------------------------------------ decks
 # The kit's extra rules take over an hour on this die; the release bars
 # leave them out for a design of this size as well.
@@ -132,9 +143,9 @@ reason = "held status, loaded by the ring when the synchronized request toggle c
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_ring.flags_q", "u_core.u_ring.fields_q"]
-to = ["u_core.u_ring.cfg_flags_q", "u_core.u_ring.cfg_fields_q"]
-reason = "held control fields, loaded by the core when the synchronized control toggle changes"
+from = ["u_core.u_ring.flags_q", "u_core.u_ring.fields_q", "spare_35_0"]
+to = ["u_core.u_ring.cfg_flags_q", "u_core.u_ring.cfg_fields_q", "spare_27_0"]
+reason = "held control fields, loaded by the core when the synchronized control toggle changes; bit 7 is carried by two spare flops"
 
 [[crossing]]
 scheme = "qualified"
