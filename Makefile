@@ -587,6 +587,8 @@ check-spares: $(CHECK_DEF)
 check-spares-fails: $(CHECK_DEF)
 	$(call bad_case,spares,bad_spares.tcl,$<,^FAIL share)
 	@grep -E '^FAIL reach' $(CHECK_WORK)/check_bad_spares.log
+	$(call bad_case,spares,used_spares.tcl,$<,^FAIL share .* spares in use)
+	@grep -E '^FAIL reach' $(CHECK_WORK)/check_bad_spares.log
 
 # Utilization is the starting figure, so it is read from the floorplan.
 check-utilization: $(START_DEF)

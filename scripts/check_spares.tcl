@@ -28,21 +28,40 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
+# A spare is in use once a pin of it is on a net other than its group's
+# tie nets and the clock leaf that it was built on.
+proc in_use {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" || ![string match spare_*_tie_*_low [$net getName]]} { return 1 }
+  }
+  return 0
+}
+
 # ------------------------------------------------------------------ census
 # Instances are the standard cells with logic: filler and decap cells,
-# the spares and their ties are left out of the count.
+# the free spares and their ties are left out of the count, and spares in
+# use count as logic. A group serves while it holds a free spare.
 set logic {}
 set spares 0
+set used 0
 set groups {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCore]} continue
   set name [$inst getName]
-  if {[regexp {^spare_([0-9]+)_(tie_)?[0-9]+$} $name -> group tie]} {
-    dict lappend groups $group {*}[center $inst]
-    if {$tie eq ""} { incr spares }
+  if {[regexp {^spare_([0-9]+)_[0-9]+$} $name -> group]} {
+    if {[in_use $inst]} {
+      incr used
+      lappend logic $inst
+    } else {
+      dict lappend groups $group {*}[center $inst]
+      incr spares
+    }
     continue
   }
+  if {[regexp {^spare_[0-9]+_tie_[0-9]+$} $name]} continue
   if {[regexp {^sg13g2_(fill|decap)_} [$master getName]]} continue
   lappend logic $inst
 }
@@ -53,11 +72,12 @@ if {!$instance_count} {
 }
 
 set share [expr {$spares / double($instance_count)}]
-result [expr {$share >= $spare_least}] share [format "%d spare cells in %d groups, %.2f%% of %d instances (least %.1f%%)" \
-  $spares [dict size $groups] [expr {100 * $share}] $instance_count [expr {100 * $spare_least}]]
+result [expr {$share >= $spare_least}] share [format "%d free spare cells in %d groups, %.2f%% of %d instances (least %.1f%%), %d spares in use" \
+  $spares [dict size $groups] [expr {100 * $share}] $instance_count [expr {100 * $spare_least}] $used]
 
 # ------------------------------------------------------------------ reach
-# Distance from each instance's centre to the nearest group's centre.
+# Distance from each instance's centre to the centre of the free spares
+# of the nearest group.
 set centers {}
 dict for {group points} $groups {
   set sum_x 0.0
