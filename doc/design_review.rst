@@ -134,3 +134,35 @@ review of the plan. Each was worked through the plan as written.
      - moderate
      - The refresh happens only in the window right after the segment that trained well, a swap there cancels it, and a new one needs a field-sync segment trained on the antenna then active (specification 5.4).
      - ``fallback`` run
+
+3 Release 1.1
+=============
+
+The plan for the adaptation hold was reviewed against the released design's
+documents and RTL before the change. Its findings are listed in the following
+table.
+
+.. list-table:: Release 1.1
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A host written for release 1.0, and the testbench's own frame writer, write reserved bit 7 as 1. On release 1.1 the first write sets the hold: the read-back check of reserved bits fails, the model and the chip diverge, the taps stop moving, and in the field adaptation stops without an error.
+     - serious
+     - The interface states that bit 7 is now ``adapt_hold`` and that hosts written for release 1.0 must write it as 0 (interface 2.2). The testbench's frame writer takes bit 7 from its control record, the read-back check expects the written value, and the model holds at the symbol where the core takes the hold.
+     - Every run on the RTL and on the ECO netlist; ``workload`` counts the taps that move; ``hold`` sets and clears the hold
+   * - E2
+     - With the hold at 1 and antenna 1's trained set valid, ``eq_srst`` alone returns the taps to the default set while the valid flags stay, and the next swap to antenna 1 loads its trained set and holds it. The plan's "taps stay at the default set after ``eq_srst``" is false.
+     - moderate
+     - After ``eq_srst`` the taps are the default set until a swap loads a stored set, which is then held (interface 2.3 and 3).
+     - ``hold`` run: hold set, ``eq_srst`` alone during traffic, then a forced swap
+   * - E3
+     - With the hold at 1 on antenna 0, a disturbance lifts ``err_avg`` above ``bad_thr`` and the scorer swaps away. The held set is stored with its working flag clear, and the return loads the fallback or the default set, so the hold fails its purpose.
+     - moderate
+     - The store rule of release 1.0 stays. The interface tells a host that must keep the held set to force the active antenna while it holds (interface 2.3).
+     - ``hold`` run: held with the active antenna forced through a burst of errors; held without force, swapped away and back, and the stored set that the rule selects is loaded

@@ -256,6 +256,11 @@ therefore held for two symbols after every bank window, so that no error of
 the outgoing antenna reaches the incoming antenna's taps. ``mu_ff`` and
 ``mu_fb`` are ring fields (default 12, values below 8 act as 8).
 
+The ring field ``adapt_hold`` stops every update while it is 1. The engine
+samples it at the take of each symbol's bundle, where the update enable of
+the symbol is decided, so each symbol updates all of its taps or none. Swaps
+and the default load do not pass the update enable and go on under the hold.
+
 4.6 Hold-off after realignment and reset
 ----------------------------------------
 
@@ -587,8 +592,9 @@ The modes are ``func``, ``mbist`` (functional clocks, BIST enable register at
 1), ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) and ``capture``
 (``test_mode`` = 1, ``scan_en`` free). Four balanced scan chains take their
 inputs on ``smp_data[3:0]`` and give their outputs on ``sym_data[3:0]``. Every
-register is scanned, and every clock gate is an integrated gate whose test
-enable is ``scan_en``. The negative-edge flops of the sample domain come first
+register of release 1.0 is scanned, and every clock gate is an integrated gate
+whose test enable is ``scan_en``. The three registers of the adaptation hold
+are spare flops outside the chains (section 13). The negative-edge flops of the sample domain come first
 in their chain.
 
 10 Memories
@@ -666,3 +672,81 @@ boundary (``rotate``) and a field-sync capture. Decap fills at least 60% of
 the row area left open after placement and is placed before detailed routing.
 Spare-cell groups hold 1.5% of the instances on a grid of at most 280 um
 pitch, so that no instance is more than 200 um from a group.
+
+13 Release 1.1
+==============
+
+Release 1.1 adds the adaptation hold, frame bit 7 of the ring (interface
+specification, section 2.3), to release 1.0 as a change of the metal and via
+layers alone. Release 1.0's base layers (wells, diffusion, poly, implants,
+contacts and their fill), its placement and its pins are kept, and the logic
+is built from the spare cells that release 1.0 placed for such a change.
+
+13.1 Registers
+--------------
+
+The hold adds three registers and their next-state logic, listed below. Each
+is a spare ``sg13g2_dfrbpq_1``.
+
+.. list-table:: Registers of the adaptation hold
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Reset
+     - Next state
+   * - ``flags_q[7]``
+     - ``ring_clk``, gated by a write
+     - ``ring_rst_n``, asynchronous through the ring's synchronizer
+     - ``sr[7]``
+   * - ``cfg_flags_q[7]``
+     - core clock, gated by the control update
+     - ``ring_rst_n``, synchronous through the copies' synchronizer, in the D logic
+     - ``flags_q[7]``
+   * - ``adapt_hold_q`` (engine)
+     - core clock
+     - ``rst_n``, asynchronous; cleared with the datapath
+     - ``cfg_flags_q[7]`` at each take
+
+The read-back of ``sr[7]`` at a load takes ``sr[7]`` at a write and
+``flags_q[7]`` otherwise, as the other control bits do. The engine's sample
+forces the lanes' inverted update enable high.
+
+13.2 Spare cells
+----------------
+
+The change takes three spare groups, each the one nearest to the logic it
+joins, and 13 of their 704 cells. The stage log of the ECO lists each spare
+with its group, function and distance, and the spare-cell map marks them as
+used. The free spares keep the rule of section 12: 691 cells, 1.69% of the
+instances, no instance more than 149 um from a group with free spares.
+
+.. list-table:: Spares used
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Function
+   * - 35 (ring)
+     - ``dfrbpq_1``, ``mux2_1``, ``a21oi_2``, ``inv_2``
+     - ``flags_q[7]`` and the read-back into ``sr[7]``
+   * - 27 (ring copies)
+     - ``dfrbpq_1``, ``nand2_2``, ``inv_2``
+     - ``cfg_flags_q[7]`` and its synchronous reset
+   * - 36 (engine)
+     - ``dfrbpq_1``, two ``inv_2``, ``nand2_2``, ``o21ai_1``, ``nor2_2``
+     - the per-symbol sample and its gate into the update enable
+
+13.3 Test
+---------
+
+The three spare flops are on no scan chain, so the capture mode sees them as
+registers that the chains neither load nor read. They drive little:
+``flags_q[7]`` feeds the read-back mux of ``sr[7]`` and ``cfg_flags_q[7]``,
+which feeds the engine's sample, and ``adapt_hold_q`` gates the update enable
+of all 130 taps. In test mode ``rst_n`` and ``ring_rst_n`` reach the registers
+directly, so patterns that apply both resets before capture start the three
+at 0 and keep the update path of release 1.0 testable. The stuck-at faults of
+the three flops, of the read-back mux and of the gate into the update enable
+are not covered by scan patterns. The functional testbench covers them
+(``+test=hold``).
