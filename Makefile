@@ -171,7 +171,7 @@ VERILATOR ?= verilator
 VERIF_DIR ?= build/verif
 KIT_CELLS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-.PHONY: unit netlist equiv equiv-fails reset-check reset-check-rtl reset-check-netlist \
+.PHONY: unit netlist equiv equiv-fails reset-check reset-check-rtl reset-check-netlist eco-ci \
         reset-check-fails scan-shift scan-shift-fails scan-shift-stand-in ci signoff-function
 
 # ------------------------------------------------------------------ unit benches
@@ -327,9 +327,17 @@ SIGNOFF_DIR = $(VERIF_DIR)/signoff
 signoff-function:
 	$(SIGNOFF) run signoff/korcula.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function -j $(THREADS)
 
+# Release 1.1's ECO on release 1.0's rebuilt layout: its proof against
+# the RTL, the spare-cell rules and the sign-off's frozen check.
+eco-ci: $(FLOW_DIR)/final.def
+	$(MAKE) --no-print-directory equiv-final check-spares check-spares-fails
+	$(SIGNOFF) run signoff/korcula.toml --only frozen --out $(SIGNOFF_DIR)/frozen -j $(THREADS) \
+	  | tee $(SIGNOFF_DIR)/frozen.log
+	@grep -qE '^PASS +frozen' $(SIGNOFF_DIR)/frozen.log
+
 # Steps run in order and the first failure ends the run. The floorplan
 # check runs inside flow-ci.
-CI_STEPS = signoff-function unit flow-ci equiv reset-check scan-shift early
+CI_STEPS = signoff-function unit flow-ci equiv reset-check scan-shift early eco-ci
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -370,7 +378,8 @@ $(BASE_FLOW)/final.gds: $(BASE_DIR)/commit.stamp
 	  || (tail -20 ../build.log; exit 1)
 	sha256sum $(BASE_FLOW)/final.def $(BASE_FLOW)/final.gds
 
-$(BASE_FLOW)/final.def $(BASE_FLOW)/final.odb $(BASE_FINISH)/fill.gds: $(BASE_FLOW)/final.gds
+$(BASE_FLOW)/final.def $(BASE_FLOW)/final.odb $(BASE_FLOW)/1_floorplan.def $(BASE_FLOW)/scan_chains.txt \
+  $(BASE_FINISH)/fill.gds: $(BASE_FLOW)/final.gds
 
 base: $(BASE_FLOW)/final.gds
 
@@ -394,7 +403,7 @@ KIT_REF      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_KLAYOUT  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: finish metal-eco gds handoff layout-checks layout-checks-fail scan-shift-final equiv-final \
+.PHONY: finish metal-eco gds handoff layout-checks layout-checks-fail scan-shift-final equiv-final reset-check-final \
         check-decap check-decap-fails check-spares check-spares-fails \
         check-utilization check-utilization-fails check-port-clocks check-port-clocks-fails
 
@@ -634,16 +643,23 @@ check-port-clocks-fails: $(CHECK_DEF)
 	@grep -E '^FAIL samples +clock spread' $(CHECK_WORK)/check_late_sample_clock.log
 
 # Scan shift through every chain of the final layout's netlist, in a
-# folder of its own beside the stitched netlist's run.
-scan-shift-final: $(CHECK_DEF)
-	$(MAKE) --no-print-directory scan-shift VERIF_DIR=build/verif_final SCAN_DEF=$<
+# folder of its own beside the stitched netlist's run. The ECO keeps
+# release 1.0's chains, so their order is release 1.0's.
+FINAL_SCAN_CHAINS ?= $(BASE_FLOW)/scan_chains.txt
 
-# Equivalence of the final layout's netlist to the RTL, in a folder of
-# its own.
+scan-shift-final: $(CHECK_DEF)
+	$(MAKE) --no-print-directory scan-shift VERIF_DIR=build/verif_final SCAN_DEF=$< SCAN_CHAINS=$(FINAL_SCAN_CHAINS)
+
+# Equivalence of the final layout's netlist to the RTL, and its
+# four-state reset, in a folder of their own.
 equiv-final: $(CHECK_DEF)
 	$(MAKE) --no-print-directory equiv VERIF_DIR=build/verif_final LAST_DEF=$<
 
-layout-checks: check-decap check-spares check-utilization check-port-clocks scan-shift-final equiv-final
+reset-check-final: $(CHECK_DEF)
+	$(MAKE) --no-print-directory reset-check-netlist VERIF_DIR=build/verif_final LAST_DEF=$<
+
+layout-checks: check-decap check-spares check-utilization check-port-clocks scan-shift-final equiv-final \
+               reset-check-final
 layout-checks-fail: check-decap-fails check-spares-fails check-utilization-fails check-port-clocks-fails
 
 # ------------------------------------------------------------------ sign-off
@@ -655,5 +671,5 @@ SIGNOFF_ARGS    ?=
 .PHONY: signoff
 signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory layout-checks reset-check
+	$(MAKE) --no-print-directory layout-checks reset-check-rtl
 	$(SIGNOFF) run signoff/korcula.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
