@@ -536,6 +536,21 @@ $(HANDOFF_DIR)/pad_map.txt $(HANDOFF_DIR)/spare_cells.txt &: $(HANDOFF_DIR)/maps
 handoff: $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF_VIEWS)
 
+# Release 1.1 keeps release 1.0's abstract and pads, so its LEF and pad
+# map must equal those of release 1.0, written from its commit.
+BASE_HANDOFF = $(BASE_SRC)/build/handoff
+
+$(BASE_HANDOFF)/korcula_chip.lef $(BASE_HANDOFF)/pad_map.txt &: $(BASE_FLOW)/final.gds
+	cd $(BASE_SRC) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	  $(MAKE) build/handoff/korcula_chip.lef build/handoff/pad_map.txt THREADS=$(BASE_THREADS) > ../handoff.log 2>&1 \
+	  || (tail -20 ../handoff.log; exit 1)
+
+.PHONY: handoff-unchanged
+handoff-unchanged: $(HANDOFF_TOP).lef $(HANDOFF_DIR)/pad_map.txt $(BASE_HANDOFF)/korcula_chip.lef $(BASE_HANDOFF)/pad_map.txt
+	cmp $(HANDOFF_TOP).lef $(BASE_HANDOFF)/korcula_chip.lef
+	cmp $(HANDOFF_DIR)/pad_map.txt $(BASE_HANDOFF)/pad_map.txt
+	@echo "handoff-unchanged: LEF and pad map equal release 1.0's"
+
 # ------------------------------------------------------------------ kit DRC deck
 # The kit's whole deck, its extra rules and antenna tables included, which
 # the sign-off command leaves out at this size. It takes over two hours,
@@ -670,6 +685,6 @@ SIGNOFF_ARGS    ?=
 
 .PHONY: signoff
 signoff: $(FLOW_DIR)/final.gds
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff handoff-unchanged
 	$(MAKE) --no-print-directory layout-checks reset-check-rtl
 	$(SIGNOFF) run signoff/korcula.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
