@@ -79,7 +79,8 @@
       "+test=bist",
       "+test=bist_fault +sram_fault=25 +sram_rise_fault=07",
       "+test=bist_fault +sram_fault=16 +sram_rise_fault=34",
-      "+test=fallback"
+      "+test=fallback",
+      "+test=hold"
     ],
     "timescale": "1ns/1ps"
   },
