@@ -25,6 +25,7 @@ module ring_tb;
   logic        cfg_smp_srst;
   logic        cfg_eq_srst;
   logic        cfg_bist_start;
+  logic        cfg_adapt_hold;
   logic [11:0] cfg_hyst;
   logic [7:0]  cfg_dwell;
   logic [8:0]  cfg_field_len;
@@ -74,6 +75,7 @@ module ring_tb;
     .cfg_smp_srst    (cfg_smp_srst),
     .cfg_eq_srst     (cfg_eq_srst),
     .cfg_bist_start  (cfg_bist_start),
+    .cfg_adapt_hold  (cfg_adapt_hold),
     .cfg_hyst        (cfg_hyst),
     .cfg_dwell       (cfg_dwell),
     .cfg_field_len   (cfg_field_len),
@@ -109,13 +111,12 @@ module ring_tb;
   // control fields as the core sees them, in frame order
   logic [99:0] cfg_frame;
   assign cfg_frame = {cfg_conf_thr, cfg_det_thr, cfg_fb_thr, cfg_bad_thr, cfg_lock_thr,
-                      cfg_mu_fb, cfg_mu_ff, cfg_field_len, cfg_dwell, cfg_hyst, 1'b0,
+                      cfg_mu_fb, cfg_mu_ff, cfg_field_len, cfg_dwell, cfg_hyst, cfg_adapt_hold,
                       cfg_bist_start, cfg_eq_srst, cfg_smp_srst, cfg_rotate, cfg_force_ant,
                       cfg_force_en};
 
   localparam logic [99:0] DEFAULTS = {15'd5000, 16'd40000, 8'd32, 8'd96, 8'd48, 4'd12, 4'd12,
                                       9'd313, 8'd16, 12'd64, 8'd0};
-  localparam logic [99:0] RESERVED_MASK = ~(100'd1 << 7);
 
   // the core copies change only as a whole frame
   logic [99:0] cfg_allowed_old = DEFAULTS;
@@ -136,6 +137,13 @@ module ring_tb;
                     cfg_allowed_new));
     if (cfg_frame != cfg_last && ring_rst_pin_n) begin
       check($realtime - load_edge > 4 * CORE_HALF, "core copies wait for the synchronized toggle");
+    end
+
+    // an update that moves adapt_hold, or should, lands whole
+    if (cfg_frame != cfg_last
+        && (cfg_adapt_hold != cfg_last[7] || cfg_allowed_new[7] != cfg_last[7])) begin
+      check(cfg_frame == cfg_allowed_new,
+            $sformatf("adapt_hold moves with the other control fields: %h", cfg_frame));
     end
     cfg_last = cfg_frame;
   end
@@ -171,7 +179,7 @@ module ring_tb;
     frame = {1'b1, 59'h7ff_ffff_ffff_ffff, fields};
     shift(frame, unused_out);
     cfg_allowed_old = cfg_frame;
-    cfg_allowed_new = fields & RESERVED_MASK;
+    cfg_allowed_new = fields;
     load();
   endtask
 
@@ -182,7 +190,7 @@ module ring_tb;
   endtask
 
   function automatic logic [159:0] readback(input logic [99:0] fields, input logic [46:0] st);
-    return {1'b0, st, 12'd0, fields & RESERVED_MASK};
+    return {1'b0, st, 12'd0, fields};
   endfunction
 
   logic [159:0] frame;
@@ -226,35 +234,45 @@ module ring_tb;
     read(frame);
     check(frame == readback(DEFAULTS, status), $sformatf("default read-back %h", frame));
 
-    // writes reach the core within four ring periods, reserved bits
-    // read 0
+    // Writes reach the core within four ring periods, and reserved bits
+    // read 0. Every write flips adapt_hold, so that it is seen to change
+    // both ways with the rest of the frame.
     for (int i = 0; i < 6; i++) begin
       fields = {$urandom, $urandom, $urandom, $urandom};
+      fields[7] = ~i[0];
       write(fields);
       fork
         begin
           #300;
-          check(cfg_frame == (fields & RESERVED_MASK), "write reaches the core");
+          check(cfg_frame == fields, "write reaches the core");
+          check(cfg_adapt_hold == fields[7],
+                $sformatf("adapt_hold %0b reaches the core", fields[7]));
         end
       join_none
 
       // the frame loaded by the write comes out first
       shift(160'd0, frame);
-      check(frame[159] == 1'b0 && frame[99:0] == (fields & RESERVED_MASK),
+      check(frame[159] == 1'b0 && frame[99:0] == fields,
             $sformatf("frame loaded by write %0d", i));
+      check(frame[7] == fields[7], $sformatf("adapt_hold %0b in the frame loaded by write %0d",
+                                             fields[7], i));
       status = {$urandom, $urandom};
       ring_wait(8);
       load();
       shift(160'd0, frame);
       check(frame == readback(fields, status), $sformatf("read-back %0d %h", i, frame));
+      check(frame[7] == fields[7], $sformatf("adapt_hold %0b on read-back %0d", fields[7], i));
     end
 
     // a load without the write flag changes nothing
     kept = cfg_frame;
-    shift({1'b0, 159'h5555_5555}, unused_out);
+    shift({1'b0, 59'h555_5555_5555_5555, ~kept}, unused_out);
     load();
     ring_wait(6);
     check(cfg_frame == kept, "load without write flag keeps the control fields");
+    read(frame);
+    check(frame[99:0] == kept,
+          $sformatf("load without write flag keeps the ring's control fields %h", frame[99:0]));
 
     // status is at most eight ring periods old at the load
     for (int i = 0; i < 5; i++) begin
@@ -268,16 +286,23 @@ module ring_tb;
       check(frame[158:112] == status, $sformatf("status age, case %0d", i));
     end
 
-    // rst_n alone keeps the control fields
+    // rst_n alone keeps the control fields, the hold among them
+    fields = {$urandom, $urandom, $urandom, $urandom};
+    fields[7] = 1'b1;
+    write(fields);
+    ring_wait(8);
+    check(cfg_adapt_hold == 1'b1, "adapt_hold set before rst_n");
     kept = cfg_frame;
     rst_pin_n = 1'b0;
     status = status_reset;
     repeat (20) @(posedge clk);
     check(cfg_frame == kept, "rst_n keeps the core copies");
+    check(cfg_adapt_hold == 1'b1, "rst_n keeps adapt_hold in the core");
     rst_pin_n = 1'b1;
     ring_wait(10);
     read(frame);
     check(frame == readback(kept, status_reset), "rst_n keeps the ring's control fields");
+    check(frame[7] == 1'b1, "rst_n keeps adapt_hold in the ring");
 
     // ring_rst_n alone returns both sides to the defaults
     @(negedge ring_clk);
@@ -287,6 +312,7 @@ module ring_tb;
     repeat (4) @(posedge clk);
     #1;
     check(cfg_frame == DEFAULTS, "ring_rst_n resets the core copies within three cycles");
+    check(cfg_adapt_hold == 1'b0, "ring_rst_n clears adapt_hold in the core");
     check(ring_dout == 1'b0, "ring_dout low in ring reset");
     @(negedge ring_clk);
     ring_rst_pin_n = 1'b1;
@@ -294,9 +320,11 @@ module ring_tb;
     ring_wait(10);
     read(frame);
     check(frame == readback(DEFAULTS, status), "ring_rst_n resets the ring's control fields");
+    check(frame[7] == 1'b0, "ring_rst_n clears adapt_hold in the ring");
 
     // test mode: ring_rst_n acts directly
     fields = {$urandom, $urandom, $urandom, $urandom};
+    fields[7] = 1'b1;
     write(fields);
     ring_wait(4);
     test_mode = 1'b1;
