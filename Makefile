@@ -379,7 +379,7 @@ $(BASE_FLOW)/final.gds: $(BASE_DIR)/commit.stamp
 	sha256sum $(BASE_FLOW)/final.def $(BASE_FLOW)/final.gds
 
 $(BASE_FLOW)/final.def $(BASE_FLOW)/final.odb $(BASE_FLOW)/1_floorplan.def $(BASE_FLOW)/scan_chains.txt \
-  $(BASE_FINISH)/fill.gds: $(BASE_FLOW)/final.gds
+  $(BASE_FINISH)/unfilled.gds $(BASE_FINISH)/fill.gds: $(BASE_FLOW)/final.gds
 
 base: $(BASE_FLOW)/final.gds
 
@@ -403,7 +403,7 @@ KIT_REF      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_KLAYOUT  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: finish metal-eco gds handoff layout-checks layout-checks-fail scan-shift-final equiv-final reset-check-final \
+.PHONY: finish fresh-gds metal-eco gds compare-gds compare-gds-fails handoff layout-checks layout-checks-fail scan-shift-final equiv-final reset-check-final \
         check-decap check-decap-fails check-spares check-spares-fails \
         check-utilization check-utilization-fails check-port-clocks check-port-clocks-fails
 
@@ -444,7 +444,8 @@ GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_i
             $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
             $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/korcula_gds.py flow/korcula_fill.drc
+# A fresh layout is merged and filled whole.
+$(FLOW_DIR)/fresh.gds: $(FLOW_DIR)/fresh.def flow/korcula_gds.py flow/korcula_fill.drc
 	@mkdir -p $(FINISH_WORK)
 	read width height < <(python3 flow/korcula_gds.py die --def $<); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz \
@@ -458,6 +459,38 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/korcula_gds.py flow/korcula_fi
 	  -rd output=$(FINISH_WORK)/fill.gds -rd threads=$(FILL_THREADS) > $(FINISH_WORK)/fill.log 2>&1 \
 	  || (tail -20 $(FINISH_WORK)/fill.log; exit 1)
 	python3 flow/korcula_gds.py fill --design $(FINISH_WORK)/unfilled.gds --fill $(FINISH_WORK)/fill.gds --output $@
+
+fresh-gds: $(FLOW_DIR)/fresh.gds
+
+# Release 1.1's GDS keeps release 1.0's diffusion and poly fill. Its
+# metals are filled again only in windows around the metal that the ECO
+# changed, and release 1.0's metal fill is kept elsewhere, because the
+# fill's origins follow each piece of open area and a new wire across a
+# long channel would move its fill for hundreds of microns.
+ECO_WORK        ?= build/eco
+ECO_FILL_SUFFIX ?= _eco
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(BASE_FINISH)/unfilled.gds $(BASE_FINISH)/fill.gds \
+                       flow/korcula_gds.py flow/korcula_fill.drc
+	@mkdir -p $(ECO_WORK)
+	read width height < <(python3 flow/korcula_gds.py die --def $<); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz \
+	  -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$width -rd height=$$height \
+	  -rd output=$(abspath $(ECO_WORK))/sealring.gds > $(ECO_WORK)/sealring.log 2>&1
+	python3 flow/korcula_gds.py merge --def $< $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	  --layer-map $(PLATFORM_DIR)/sg13g2.map --seal-ring $(ECO_WORK)/sealring.gds \
+	  --keepout $(ECO_WORK)/keepout.gds --output $(ECO_WORK)/unfilled.gds > $(ECO_WORK)/merge.log 2>&1 \
+	  || (grep -v 'No mapping' $(ECO_WORK)/merge.log | tail -20; exit 1)
+	python3 flow/korcula_gds.py windows --design $(ECO_WORK)/unfilled.gds \
+	  --base-design $(BASE_FINISH)/unfilled.gds --base-fill $(BASE_FINISH)/fill.gds --windows $(ECO_WORK)/windows.gds \
+	  --kept-fill $(ECO_WORK)/kept_fill.gds --threads $(FILL_THREADS) > $(ECO_WORK)/windows.log
+	$(KLAYOUT) -b -r flow/korcula_fill.drc -rd input=$(ECO_WORK)/unfilled.gds -rd keepout=$(ECO_WORK)/keepout.gds \
+	  -rd output=$(ECO_WORK)/metal_fill.gds -rd threads=$(FILL_THREADS) -rd front=0 \
+	  -rd windows=$(ECO_WORK)/windows.gds -rd kept=$(ECO_WORK)/kept_fill.gds -rd suffix=$(ECO_FILL_SUFFIX) \
+	  > $(ECO_WORK)/fill.log 2>&1 || (tail -20 $(ECO_WORK)/fill.log; exit 1)
+	python3 flow/korcula_gds.py fill --design $(ECO_WORK)/unfilled.gds \
+	  --fill $(ECO_WORK)/metal_fill.gds --fill $(ECO_WORK)/kept_fill.gds \
+	  --front-fill $(BASE_FINISH)/fill.gds --output $@ --fill-output $(ECO_WORK)/fill.gds
 
 gds: $(FLOW_DIR)/final.gds
 
@@ -581,6 +614,33 @@ drc-markers-fails:
 	  echo "drc_markers passed a marker in the core"; exit 1; fi
 	@grep -E '^FAIL .*outside the kit cells' $(KIT_DRC_DIR)/bad_markers.txt
 
+# ------------------------------------------------------------------ comparison with release 1.0
+# Layer by layer and instance by instance against release 1.0's GDS. Only
+# the masks that the ECO's routes change may differ, and every instance
+# must keep its cell, position and orientation.
+CHANGED_MASKS ?= Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+COMPARE_GDS    = python3 scripts/compare_gds.py $(BASE_FLOW)/final.gds $(1) --allow $(CHANGED_MASKS) --threads $(THREADS)
+
+compare-gds: $(BASE_FLOW)/final.gds $(FLOW_DIR)/final.gds
+	@mkdir -p $(ECO_WORK)
+	$(call COMPARE_GDS,$(FLOW_DIR)/final.gds) 2>&1 | tee $(ECO_WORK)/compare.log
+
+# compare_case SCRIPT OF THE BAD INPUT, NAME, LINE OF THE EXPECTED FAILURE
+# The script prints what it changed, which the line can quote.
+define compare_case
+	@mkdir -p $(ECO_WORK)/bad
+	python3 tests/cases/$(1) $(FLOW_DIR)/final.gds $(ECO_WORK)/bad/$(2).gds > $(ECO_WORK)/bad/$(2).txt
+	@if $(call COMPARE_GDS,$(ECO_WORK)/bad/$(2).gds) > $(ECO_WORK)/bad/compare_$(2).log 2>&1; then \
+	  echo "compare_gds passed a bad GDS ($(2))"; exit 1; fi
+	@grep -F "$(3)" $(ECO_WORK)/bad/compare_$(2).log
+endef
+
+# The comparison must reject a copy of the new GDS with one standard cell
+# moved by a site, and one with a shape added on Activ.
+compare-gds-fails: $(BASE_FLOW)/final.gds $(FLOW_DIR)/final.gds
+	$(call compare_case,bad_gds_placement.py,moved_cell,FAIL moved $$(cat $(ECO_WORK)/bad/moved_cell.txt) sg13g2_inv_)
+	$(call compare_case,bad_gds_activ.py,activ_shape,FAIL mask Activ changed)
+
 # ------------------------------------------------------------------ layout checks
 # Each check reads a DEF and ends with exit 1 on a failure. Each has a
 # bad input from tests/cases that it must reject.
@@ -674,8 +734,9 @@ reset-check-final: $(CHECK_DEF)
 	$(MAKE) --no-print-directory reset-check-netlist VERIF_DIR=build/verif_final LAST_DEF=$<
 
 layout-checks: check-decap check-spares check-utilization check-port-clocks scan-shift-final equiv-final \
-               reset-check-final
-layout-checks-fail: check-decap-fails check-spares-fails check-utilization-fails check-port-clocks-fails
+               reset-check-final compare-gds
+layout-checks-fail: check-decap-fails check-spares-fails check-utilization-fails check-port-clocks-fails \
+                    compare-gds-fails
 
 # ------------------------------------------------------------------ sign-off
 # The whole chain from the RTL: layout, GDS, hand-off views, the

@@ -235,7 +235,8 @@ of them on the east side beside the twelve switching outputs. Outputs are
 
 Apply ``rst_n`` and ``ring_rst_n`` low with ``core_clk`` and ``ring_clk``
 running, and ``test_mode`` and ``scan_en`` low. Release ``ring_rst_n`` and
-write the control fields through the ring, then release ``rst_n``. The
+write the control fields through the ring, with ``adapt_hold`` (bit 7) at 0
+unless adaptation is to be held, then release ``rst_n``. The
 sample port aligns at the first ``smp_sync`` after that, and ``sym_valid``
 rises after the hold-off of 130 symbols. The ring keeps its control fields
 through any later ``rst_n``.
@@ -251,6 +252,12 @@ fall. Memory BIST is started through the ring (``bist_start``), runs at
 speed on all eight SRAMs, and reports ``bist_done`` and one fail bit per
 macro.
 
+The three registers of the adaptation hold, added in release 1.1, are spare
+flops on no chain. Patterns should apply ``rst_n`` and ``ring_rst_n``, which
+reach them directly in test mode, before capture, so that they start at 0.
+Their own faults are left to the functional test (specification, section
+13.3).
+
 7 Limitations
 =============
 
@@ -258,3 +265,54 @@ The feedforward filter's main tap is its first tap, so pre-echoes are not
 cancelled. This keeps a sample's own decision within the 24-cycle latency
 that the front end's phase tracker allows. The bank layout holds up to 13
 feedback lanes.
+
+8 Release 1.1
+=============
+
+Release 1.1 adds the adaptation hold (interface, section 2.3) to release 1.0
+as a metal-only change on release 1.0's spare cells. Hosts written for
+release 1.0 must write frame bit 7 as 0. The base layers, the placement of
+every instance, the pins and the pad ring are those of release 1.0, and the
+LEF and pad map are byte for byte release 1.0's (``make handoff-unchanged``).
+The Liberty views, SPEF, netlists and SDC are written again from release
+1.1's layout.
+
+The masks that differ from release 1.0 are listed below, found by comparing
+the two GDS files layer by layer (``make compare-gds``). Every other mask,
+from the wells to TopMetal2, is release 1.0's, and so is the diffusion and
+poly fill. Metal fill is redone only in windows around the changed metal,
+which keeps release 1.0's metal fill everywhere else.
+
+.. list-table:: Masks changed in release 1.1
+   :header-rows: 1
+
+   * - Mask
+     - GDS layer
+     - Changed area (XOR, um2)
+   * - Metal1
+     - 8
+     - 32.3
+   * - Via1
+     - 19
+     - 2.7
+   * - Metal2
+     - 10
+     - 3,832.9
+   * - Via2
+     - 29
+     - 7.9
+   * - Metal3
+     - 30
+     - 2,649.7
+   * - Via3
+     - 49
+     - 0.6
+   * - Metal4
+     - 50
+     - 376.7
+
+The changed nets are routed on Metal1 to Metal3. Metal4 and Via3 change
+because the router lays each changed net anew: four of them had Metal4
+wires in release 1.0, which are now below it, and two neighbours were moved
+on Metal4 to make way. Metal5 and the top metals keep release 1.0's
+shapes.

@@ -3,10 +3,13 @@
 # ------------------------------------------------------------------
 #
 # klayout -b -r flow/korcula_fill.drc -rd input=GDS -rd keepout=GDS
-#   -rd output=GDS -rd threads=N
+#   -rd output=GDS -rd threads=N [-rd front=0]
+#   [-rd windows=GDS -rd kept=GDS -rd suffix=NAME]
 # The keep-out layout holds the outlines of every placed instance on
 # 1/0, those of the pad ring on 2/0, the inside of the seal ring, less
-# its margin, on 3/0 and the SRAMs' outlines on 4/0.
+# its margin, on 3/0 and the SRAMs' outlines on 4/0. With front=0 only
+# the metals are filled, for a metal-only change that keeps the front
+# fill of the base layout.
 
 source($input, "korcula_chip")
 target($output, "korcula_chip")
@@ -19,25 +22,41 @@ keepout = layout($keepout)
 instances = keepout.input(1, 0)
 inside = keepout.input(3, 0)
 
+# ------------------------------------------------------------------ fill windows
+# A metal-only change can keep the base fill outside windows around the
+# changed metal (layer n/0 of the windows layout) and fill those windows
+# again. The kept base fill (n/22 of its layout) then counts as drawn
+# metal, and the new fill cells take a suffix, so that their names
+# differ from those of the kept fill.
+windowed = !$windows.nil?
+if windowed
+  windows = layout($windows)
+  kept = layout($kept)
+end
+suffix = $suffix.to_s
+
 # ------------------------------------------------------------------ diffusion and poly
 # Diffusion and poly fill go only where no instance stands: the kept
 # corner, the macro halos, the power-ring gap and the band between the
 # bond pads and the seal ring. Cells draw at most 0.3 um beyond their
 # outlines, so a 2 um margin covers the fill's spacing to their layers.
 # NWell and the buried layer are kept 1.1 um away in their own right.
-wells = input(31, 0) | input(32, 0)
-front_area = inside - instances.sized(2.0) - wells.sized(1.1)
-
+#
 # One pattern holds a diffusion square and a poly bar above it, 1.1 um
 # apart, so that poly fill never crosses diffusion fill and forms no
 # device. Each brings about a quarter of its area, which lifts the
 # chip's poly density over 15%.
-front_cell = fill_pattern("korcula_front_fill")
-front_cell.shape(1, 22, box(1.2, 0.55, 4.6, 3.95))
-front_cell.shape(5, 22, box(0.5, 5.05, 5.3, 7.45))
-front_cell.origin(0.0, 0.0)
-front_cell.dim(5.8, 8.0)
-front_area.fill(front_cell, hstep(5.8, 0.0), vstep(0.0, 8.0))
+if $front != "0"
+  wells = input(31, 0) | input(32, 0)
+  front_area = inside - instances.sized(2.0) - wells.sized(1.1)
+
+  front_cell = fill_pattern("korcula_front_fill")
+  front_cell.shape(1, 22, box(1.2, 0.55, 4.6, 3.95))
+  front_cell.shape(5, 22, box(0.5, 5.05, 5.3, 7.45))
+  front_cell.origin(0.0, 0.0)
+  front_cell.dim(5.8, 8.0)
+  front_area.fill(front_cell, hstep(5.8, 0.0), vstep(0.0, 8.0))
+end
 
 # ------------------------------------------------------------------ Metal1 to Metal5
 # Each pattern's footprint is its shape with a 0.21 um border, and the
@@ -60,21 +79,27 @@ end
 # Metal2 has the least metal of its own, so its large squares are wider.
 [[1, 8, :horizontal, 3.5], [2, 10, :vertical, 4.2], [3, 30, :horizontal, 3.5],
  [4, 50, :vertical, 3.5], [5, 67, :horizontal, 3.5]].each do |level, number, direction, size|
+  next if windowed && windows.input(number, 0).is_empty?
   metal = input(number, 0) | input(number, 2)
+  if windowed
+    window = windows.input(number, 0)
+    metal |= kept.input(number, 22) & window.sized(5.0)
+  end
   area = inside - pads - input(160, 0) - metal.sized(border) - input(number, 23) - input(number, 24)
   area -= srams if level < 5
+  area &= window if windowed
 
-  large = metal_pattern("korcula_m#{level}_large", number, size, size, 5.0, 5.0, border)
-  small = metal_pattern("korcula_m#{level}_small", number, 1.0, 1.0, 1.42, 1.42, border)
+  large = metal_pattern("korcula_m#{level}_large#{suffix}", number, size, size, 5.0, 5.0, border)
+  small = metal_pattern("korcula_m#{level}_small#{suffix}", number, 1.0, 1.0, 1.42, 1.42, border)
   rest = area.fill_with_left(large, hstep(5.0), vstep(5.0))
   rest = rest.fill_with_left(small, hstep(1.42), vstep(1.42), multi_origin)
   next if level == 1
 
   if direction == :vertical
-    bar = metal_pattern("korcula_m#{level}_bar", number, 1.0, 3.0, 1.42, 3.42, border)
+    bar = metal_pattern("korcula_m#{level}_bar#{suffix}", number, 1.0, 3.0, 1.42, 3.42, border)
     rest.fill(bar, hstep(1.42), vstep(3.42), multi_origin)
   else
-    bar = metal_pattern("korcula_m#{level}_bar", number, 3.0, 1.0, 3.42, 1.42, border)
+    bar = metal_pattern("korcula_m#{level}_bar#{suffix}", number, 3.0, 1.0, 3.42, 1.42, border)
     rest.fill(bar, hstep(3.42), vstep(1.42), multi_origin)
   end
 end
@@ -84,8 +109,14 @@ end
 # spacing is a little above the 3.0 um rule to keep clear of rounding at
 # the edges of the fill grid.
 [[1, 126], [2, 134]].each do |level, number|
+  next if windowed && windows.input(number, 0).is_empty?
   metal = input(number, 0) | input(number, 2)
+  if windowed
+    window = windows.input(number, 0)
+    metal |= kept.input(number, 22) & window.sized(5.0)
+  end
   area = inside - pads - input(160, 0) - metal.sized(3.0) - input(number, 23) - input(number, 24)
-  top_cell = fill_pattern("korcula_tm#{level}_fill").shape(number, 22, box(0.0, 0.0, 5.0, 10.0))
+  area &= window if windowed
+  top_cell = fill_pattern("korcula_tm#{level}_fill#{suffix}").shape(number, 22, box(0.0, 0.0, 5.0, 10.0))
   area.fill(top_cell, hstep(8.05), vstep(13.05))
 end

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import collections
 import re
 import sys
 
@@ -12,6 +13,13 @@ import klayout.db as db
 TOP = "korcula_chip"
 PAD_RING = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")
 SRAM = "RM_IHPSG13_"
+FRONT_FILL = ((1, 22), (5, 22))
+METALS = (8, 10, 30, 50, 67, 126, 134)
+METAL_DATATYPES = (0, 2, 23, 24)
+NO_METAL_FILL = (160, 0)
+FILL_DATATYPE = 22
+WINDOW_HALO_UM = 5.0
+REFILL_MARGIN_UM = 5.0
 STANDARD_CELL = re.compile(r"sg13g2_[a-z]")
 ROW_HEIGHT_UM = 3.78
 
@@ -149,21 +157,196 @@ def merge(arguments):
     print(f"korcula_gds: {arguments.output}, {sum(1 for _ in final.each_cell())} cells")
 
 
+def front_fill(path):
+    """The diffusion and poly fill of a fill GDS, without its metal fill."""
+    fill = db.Layout()
+    fill.read(path)
+    fill_top = fill.cell(TOP)
+    if fill_top is None:
+        sys.exit(f"korcula_gds: {path} has no cell {TOP}")
+    for index in fill.layer_indexes():
+        info = fill.get_info(index)
+        if (info.layer, info.datatype) not in FRONT_FILL:
+            fill.clear_layer(index)
+    for index in list(fill_top.called_cells()):
+        if fill.is_valid_cell_index(index) and fill.cell(index).bbox().empty():
+            fill.cell(index).prune_cell()
+    if fill_top.bbox().empty():
+        sys.exit(f"korcula_gds: {path} holds no diffusion or poly fill")
+    return fill, fill_top
+
+
 def add_fill(arguments):
     layout = db.Layout()
     layout.read(arguments.design)
-    if layout.cell(TOP) is None:
+    top = layout.cell(TOP)
+    if top is None:
         sys.exit(f"korcula_gds: {arguments.design} has no cell {TOP}")
-    fill = db.Layout()
-    fill.read(arguments.fill)
-    fill_top = fill.cell(TOP)
-    if fill_top is None or fill_top.is_empty():
-        sys.exit(f"korcula_gds: {arguments.fill} holds no fill")
 
-    # Fill cells keep their own names, which no placed master shares.
-    layout.cell(TOP).copy_tree(fill_top)
+    # Fill cells keep their own names, which no placed master and no
+    # other fill shares.
+    # The fill alone is written too, as the base fill of a later change.
+    fills = db.Layout()
+    fills.dbu = layout.dbu
+    fills_top = fills.create_cell(TOP)
+
+    def add(fill, fill_top, path):
+        names = {layout.cell(index).name for index in top.called_cells()}
+        shared = sorted(names & {fill.cell(index).name for index in fill_top.called_cells()})
+        if shared:
+            sys.exit(f"korcula_gds: {path} shares cell names with the layout: {' '.join(shared[:10])}")
+        top.copy_tree(fill_top)
+        if arguments.fill_output:
+            fills_top.copy_tree(fill_top)
+
+    placed = 0
+    for path in arguments.fill:
+        fill = db.Layout()
+        fill.read(path)
+        fill_top = fill.cell(TOP)
+        if fill_top is None:
+            sys.exit(f"korcula_gds: {path} has no cell {TOP}")
+
+        # A metal-only change keeps the base layout's diffusion and poly
+        # fill as it is, and its own fill must then hold metal only.
+        if arguments.front_fill:
+            drawn = [fill.get_info(index) for index in fill.layer_indexes() if not fill_top.bbox(index).empty()]
+            front = [f"{info.layer}/{info.datatype}" for info in drawn if (info.layer, info.datatype) in FRONT_FILL]
+            if front:
+                sys.exit(f"korcula_gds: {path} has diffusion or poly fill on {' '.join(front)}")
+        add(fill, fill_top, path)
+        placed += fill_top.child_instances()
+    if placed == 0:
+        sys.exit(f"korcula_gds: {' '.join(arguments.fill)} hold no fill")
+
+    if arguments.front_fill:
+        base, base_top = front_fill(arguments.front_fill)
+        add(base, base_top, arguments.front_fill)
+        placed += base_top.child_instances()
+
     write(layout, arguments.output)
-    print(f"korcula_gds: {arguments.output}, {fill_top.hierarchy_levels()} levels of fill")
+    if arguments.fill_output:
+        write(fills, arguments.fill_output)
+    print(f"korcula_gds: {arguments.output}, {placed} fill instances")
+
+
+# ------------------------------------------------------------------ fill windows of a metal-only change
+def read_top(path):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.cell(TOP)
+    if top is None:
+        sys.exit(f"korcula_gds: {path} has no cell {TOP}")
+    return layout, top
+
+
+def metal_changes(base, base_top, design, design_top, threads):
+    """Where each metal, its fill blockages and NoMetFiller differ between two layouts."""
+    processor = db.TilingProcessor()
+    processor.dbu = design.dbu
+    processor.frame = base_top.dbbox() + design_top.dbbox()
+    processor.tile_size(400.0, 400.0)
+    processor.threads = threads
+    changes, script = {}, []
+    for number in METALS + NO_METAL_FILL[:1]:
+        keys = [NO_METAL_FILL] if number == NO_METAL_FILL[0] else [(number, datatype) for datatype in METAL_DATATYPES]
+        for side, layout, top in (("a", base, base_top), ("b", design, design_top)):
+            indexes = [layout.find_layer(*key) for key in keys]
+            indexes = [index for index in indexes if index is not None] or [layout.layer()]
+            processor.input(f"{side}{number}", db.RecursiveShapeIterator(layout, top, indexes))
+        changes[number] = db.Region()
+        processor.output(f"x{number}", changes[number])
+        script.append(f"_output(x{number}, a{number} ^ b{number});")
+    processor.queue("\n".join(script))
+    processor.execute("Metal changes")
+    return changes
+
+
+def elements(instance):
+    """The displacement and bounding box of every element of an instance, arrays included."""
+    box = instance.cell.bbox()
+    origin = instance.trans.disp
+    steps = [db.Vector()]
+    if instance.is_regular_array():
+        steps = [instance.a * column + instance.b * row for column in range(instance.na) for row in range(instance.nb)]
+    return [(origin + step, box.moved(origin + step)) for step in steps]
+
+
+def fill_windows(arguments):
+    base, base_top = read_top(arguments.base_design)
+    design, design_top = read_top(arguments.design)
+    fill, fill_top = read_top(arguments.base_fill)
+    if len({base.dbu, design.dbu, fill.dbu}) != 1:
+        sys.exit("korcula_gds: the layouts differ in their database unit")
+    changes = metal_changes(base, base_top, design, design_top, arguments.threads)
+    blocked = changes.pop(NO_METAL_FILL[0])
+
+    # ------------------------------------------------------------------ windows
+    # Base fill within the halo of a change is taken out and the window,
+    # wider by one large fill square, is filled again. The halo is wider
+    # than every fill spacing, the top metals' 3 um included.
+    halo = round(WINDOW_HALO_UM / design.dbu)
+    margin = round(REFILL_MARGIN_UM / design.dbu)
+    windows = db.Layout()
+    windows.dbu = design.dbu
+    windows_top = windows.create_cell(TOP)
+    taken_out = {}
+    for number in METALS:
+        taken_out[number] = (changes[number] + blocked).merged().sized(halo)
+        windows_top.shapes(windows.layer(number, 0)).insert(taken_out[number].sized(margin))
+    windows.write(arguments.windows)
+
+    # ------------------------------------------------------------------ kept base fill
+    # Each metal fill cell draws one layer. The front fill is left out
+    # here, since the final merge takes it from the base fill as it is.
+    layer_of = {}
+    for cell in fill.each_cell():
+        drawn = {(fill.get_info(index).layer, fill.get_info(index).datatype)
+                 for index in fill.layer_indexes() if not cell.bbox(index).empty()}
+        if len(drawn) == 1:
+            number, datatype = drawn.pop()
+            if number in METALS and datatype == FILL_DATATYPE:
+                layer_of[cell.cell_index()] = number
+
+    touched, hit = set(), set()
+    for number, region in taken_out.items():
+        near = db.Region()
+        near.merged_semantics = False
+        for polygon in region.each():
+            for instance in fill_top.each_overlapping_inst(polygon.bbox().enlarged(1, 1)):
+                if layer_of.get(instance.cell_index) == number:
+                    touched.add(instance.cell_inst.to_s())
+                    for _, box in elements(instance):
+                        near.insert(box)
+        hit |= {(number, polygon.bbox().to_s()) for polygon in near.interacting(region).each()}
+
+    kept = []
+    removed = collections.Counter()
+    for instance in fill_top.each_inst():
+        number = layer_of.get(instance.cell_index)
+        if number is None:
+            continue
+        if instance.cell_inst.to_s() not in touched:
+            kept.append(instance.cell_inst)
+            continue
+        parts = elements(instance)
+        gone = [(number, box.to_s()) in hit for _, box in parts]
+        if not any(gone):
+            kept.append(instance.cell_inst)
+            continue
+        removed[number] += sum(gone)
+        kept += [db.CellInstArray(instance.cell_index, db.Trans(displacement))
+                 for (displacement, _), out in zip(parts, gone) if not out]
+    fill_top.clear_insts()
+    for array in kept:
+        fill_top.insert(array)
+    for cell in [cell for cell in fill.top_cells() if cell.name != TOP]:
+        cell.prune_cell()
+    write(fill, arguments.kept_fill)
+
+    for number in METALS:
+        area = taken_out[number].sized(margin).area() * design.dbu ** 2
+        print(f"korcula_gds: layer {number}, {area:.0f} um2 of windows, {removed[number]} base fill shapes taken out")
 
 
 def die(arguments):
@@ -198,12 +381,21 @@ def main():
     merging.add_argument("--output", required=True)
     filling = commands.add_parser("fill")
     filling.add_argument("--design", required=True)
-    filling.add_argument("--fill", required=True)
+    filling.add_argument("--fill", action="append", required=True)
+    filling.add_argument("--front-fill", help="fill GDS of the base layout, whose diffusion and poly fill is kept")
     filling.add_argument("--output", required=True)
+    filling.add_argument("--fill-output", help="GDS to write the fill alone to")
+    windowing = commands.add_parser("windows")
+    windowing.add_argument("--design", required=True)
+    windowing.add_argument("--base-design", required=True)
+    windowing.add_argument("--base-fill", required=True)
+    windowing.add_argument("--windows", required=True)
+    windowing.add_argument("--kept-fill", required=True)
+    windowing.add_argument("--threads", type=int, default=1)
     sizing = commands.add_parser("die")
     sizing.add_argument("--def", dest="def_file", required=True)
     arguments = parser.parse_args()
-    {"merge": merge, "fill": add_fill, "die": die}[arguments.command](arguments)
+    {"merge": merge, "fill": add_fill, "windows": fill_windows, "die": die}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
