@@ -749,3 +749,11 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory handoff handoff-unchanged
 	$(MAKE) --no-print-directory layout-checks reset-check-rtl
 	$(SIGNOFF) run signoff/korcula.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+# The BIST run's power and drop on the same layout, beside the sign-off's
+# own on the workload's peak window.
+POWER_BIST_DIR ?= build/signoff_power_bist
+
+.PHONY: power-bist
+power-bist: $(FLOW_DIR)/final.def
+	$(SIGNOFF) run signoff/korcula.toml -D power_run=bist --only power,ir --out $(POWER_BIST_DIR) -j $(THREADS)

@@ -2,8 +2,15 @@
 # korcula.toml  Sign-off configuration of the korcula chip
 # ------------------------------------------------------------------
 
-include = "signoff/korcula.limits.toml"
+include = ["signoff/korcula.limits.toml", "signoff/power/$power_run.toml"]
 design = "design.json"
+
+# ------------------------------------------------------------------ power run
+# Power and static drop take their activity from one bench run, whose
+# [power] table is included by name: the workload's peak window by
+# default, or the BIST run with -D power_run=bist.
+[vars]
+power_run = "workload"
 
 [files]
 synth = "build/flow/korcula/synth.v"
