@@ -208,24 +208,34 @@ while {1} {
 set trunk_loads [lmap iterm [$trunk getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 
 # falling-edge registers onto their own inverters
-set old_inverters {}
+# The tree builder may also put leaf buffers below an inverter. They are
+# taken off with it, so that its registers hang on the new inverters.
+set old_cells {}
 set falling {}
 foreach inst $samples {
   if {![on_falling_edge $inst]} continue
-  set inverter [driver_of [[clock_iterm $inst] getNet]]
-  if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+  set driver [driver_of [[clock_iterm $inst] getNet]]
+  while {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    dict set old_cells [$driver getName] $driver
+    set driver [driver_of [[$driver findITerm A] getNet]]
+  }
+  if {![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
     error "falling-edge sample register [$inst getName] is not driven by an inverter"
   }
-  dict set old_inverters [$inverter getName] $inverter
+  dict set old_cells [$driver getName] $driver
 }
-foreach inverter [dict values $old_inverters] {
-  set net [[$inverter findITerm Y] getNet]
+set old_nets {}
+foreach cell [dict values $old_cells] {
+  set output [$cell findITerm Y]
+  if {$output eq "NULL"} { set output [$cell findITerm X] }
+  set net [$output getNet]
+  dict set old_nets [$net getName] $net
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend falling $iterm }
+    if {[$iterm isInputSignal] && ![dict exists $old_cells [[$iterm getInst] getName]]} { lappend falling $iterm }
   }
-  odb::dbInst_destroy $inverter
-  odb::dbNet_destroy $net
 }
+foreach cell [dict values $old_cells] { odb::dbInst_destroy $cell }
+foreach net [dict values $old_nets] { odb::dbNet_destroy $net }
 set falling [lsort -command {apply {{a b} {
   expr {[[[$a getInst] getBBox] xMin] - [[[$b getInst] getBBox] xMin]}
 }}} $falling]
