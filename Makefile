@@ -118,6 +118,14 @@ $(FLOW_DIR)/%.detail.png: $(FLOW_DIR)/%.def flow/korcula_routed_picture.tcl flow
 	  $(OPENROAD_RUN) flow/korcula_routed_picture.tcl > $(FLOW_DIR)/$*.detail.png.log 2>&1
 	convert $(FLOW_DIR)/$*.detail.full.png +dither -colors 32 -define png:compression-level=9 $@
 
+# Release 1.1's changed nets and the spares they join, highlighted over
+# the placed cells. Highlights need the open tool's drawing window, which
+# runs offscreen.
+$(FLOW_DIR)/%.eco.png: $(FLOW_DIR)/%.def flow/korcula_eco_picture.tcl flow/korcula_views.tcl
+	KORCULA_DEF=$< KORCULA_PNG=$(FLOW_DIR)/$*.eco.full.png $(subst -exit,-gui -exit,$(OPENROAD_RUN)) \
+	  flow/korcula_eco_picture.tcl > $(FLOW_DIR)/$*.eco.png.log 2>&1
+	convert $(FLOW_DIR)/$*.eco.full.png +dither -colors 16 -define png:compression-level=9 $@
+
 pictures: $(FLOW_DIR)/1_floorplan.png $(FLOW_DIR)/4_place.png $(FLOW_DIR)/10_eco.routed.png \
           $(FLOW_DIR)/10_eco.detail.png
 
