@@ -758,10 +758,10 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory layout-checks reset-check-rtl
 	$(SIGNOFF) run signoff/korcula.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
-# The BIST run's power and drop on the same layout, beside the sign-off's
-# own on the workload's peak window.
-POWER_BIST_DIR ?= build/signoff_power_bist
+# The workload's power and drop in its peak window on the same layout,
+# beside the sign-off's own in the BIST window, which draws more.
+POWER_WORKLOAD_DIR ?= build/signoff_power_workload
 
-.PHONY: power-bist
-power-bist: $(FLOW_DIR)/final.def
-	$(SIGNOFF) run signoff/korcula.toml -D power_run=bist --only power,ir --out $(POWER_BIST_DIR) -j $(THREADS)
+.PHONY: power-workload
+power-workload: $(FLOW_DIR)/final.def
+	$(SIGNOFF) run signoff/korcula.toml -D power_run=workload --only power,ir --out $(POWER_WORKLOAD_DIR) -j $(THREADS)

@@ -7,10 +7,11 @@ design = "design.json"
 
 # ------------------------------------------------------------------ power run
 # Power and static drop take their activity from one bench run, whose
-# [power] table is included by name: the workload's peak window by
-# default, or the BIST run with -D power_run=bist.
+# [power] table is included by name. The BIST window draws more than the
+# workload's peak window (run r13), so BIST is the default, and the
+# workload is measured beside it with -D power_run=workload.
 [vars]
-power_run = "workload"
+power_run = "bist"
 
 [files]
 synth = "build/flow/korcula/synth.v"

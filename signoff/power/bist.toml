@@ -3,8 +3,8 @@
 # ------------------------------------------------------------------
 
 # The run prints the window's bounds: the frame that starts BIST and the
-# first read-back that shows it done. All eight memories are tested in
-# it while the datapath waits.
+# last read-back that shows it busy. All eight memories are under test
+# all through it while the datapath waits.
 [power]
 workload = "test=bist"
 from_ns  = "bist_from_ns"
