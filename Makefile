@@ -753,7 +753,7 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS    ?=
 
 .PHONY: signoff
-signoff: $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/synth.v
 	$(MAKE) --no-print-directory handoff handoff-unchanged
 	$(MAKE) --no-print-directory layout-checks reset-check-rtl
 	$(SIGNOFF) run signoff/korcula.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
