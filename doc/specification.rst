@@ -668,10 +668,13 @@ on Metal1 to Metal5.
 The static drop limit is 1.6% of 1.2 V (19 mV) at the peak workload's power,
 which is 2% at 1.25 times that power. The peak workload streams high-activity
 samples on all four antennas with every tap adapting, a swap at every segment
-boundary (``rotate``) and a field-sync capture. Decap fills at least 60% of
-the row area left open after placement and is placed before detailed routing.
-Spare-cell groups hold 1.5% of the instances on a grid of at most 280 um
-pitch, so that no instance is more than 200 um from a group.
+boundary (``rotate``) and a field-sync capture. The drop is checked in two
+windows of the testbench, the peak workload's (from its first to its last bank
+swap) and a BIST run's memory test, and judged at the one that draws more,
+which is BIST's. Decap fills at least 60% of the row area left open after
+placement and is placed before detailed routing. Spare-cell groups hold 1.5%
+of the instances on a grid of at most 280 um pitch, so that no instance is
+more than 200 um from a group.
 
 13 Release 1.1
 ==============

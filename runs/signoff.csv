@@ -1,16 +1,20 @@
 name,figure,value
+korcula,bench_bist_from_ns,216757
+korcula,bench_bist_to_ns,248957
 korcula,bench_latency_cycles,22
+korcula,bench_peak_from_ns,111646
+korcula,bench_peak_to_ns,884723
 korcula,bench_symbol_cycles,10
 korcula,cell_area_um2,757258
 korcula,core_area_um2,2.71894e+06
 korcula,die_area_um2,5.8081e+06
-korcula,excepted_endpoints,1760
+korcula,excepted_endpoints,1768
 korcula,exceptions,20
-korcula,hold_slack_ns,0.087601
+korcula,hold_slack_ns,0.078415
 korcula,max_delays_ns,8.695
 korcula,period_ns,8.695
-korcula,power_mw,62.4563
-korcula,setup_slack_ns,0.969076
-korcula,synth_cells,31310
-korcula,timed_endpoints,87584
-korcula,wire_length_um,2.04863e+06
+korcula,power_mw,71.176
+korcula,setup_slack_ns,0.969077
+korcula,synth_cells,31307
+korcula,timed_endpoints,87604
+korcula,wire_length_um,2.05051e+06
