@@ -262,7 +262,8 @@ were these.
 The layout pictures drawn from r13's DEF equal those committed in
 doc/, pixel for pixel.
 
-RELEASE_RUNS
+The release runs on a fresh clone of the release commit and the kit's
+whole deck on its GDS are recorded after that commit.
 
 7 Open and unchecked
 ====================
