@@ -262,10 +262,49 @@ were these.
 The layout pictures drawn from r13's DEF equal those committed in
 doc/, pixel for pixel.
 
-The release runs on a fresh clone of the release commit and the kit's
-whole deck on its GDS are recorded after that commit.
+Run r14 built a fresh clone of the release commit ``203b4dc`` from an
+empty build folder with ``make signoff`` in 32 minutes. It passed the
+project's checks and ended with SIGNOFF PASS, 31 checks passed, the
+record check included (21 of 21 figures agree with r13's in
+runs/signoff.csv). Its DEF is byte for byte r13's. Run r15,
+``signoff run signoff/korcula.toml --release`` on r14's build, ended with
+SIGNOFF PASS at the release bars in 21 minutes, 31 checks passed and
+nothing open, with the same setup, hold and power figures as r13. The
+last lines of r14's report were these.
 
-7 Open and unchecked
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed, 155 s
+   PASS  rtl          7 of 7 items passed, 1050 s
+   PASS  drc          3 of 3 items passed, 1145 s
+   PASS  mutants      2 of 2 items passed, 1164 s
+   PASS  lvs          23 of 23 items passed, 1165 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS korcula: 31 passed; not applicable: rebuilt, levels, faults
+
+7 Kit DRC deck
+==============
+
+``make kit-drc`` ran the kit's whole deck, with its extra rules and
+antenna tables, on release 1.1's GDS in 146 minutes, beside the other
+runs. That GDS was built in a clone of commit ``7e1307a``, whose layout
+stages equal the release commit's: its DEF is byte for byte r14's, and
+``scripts/same_layout.py`` finds the two GDS files the same layout. The
+deck left 7,448 markers, every one inside the kit's own cells, by rule
+and cell as for release 1.0, and 0 outside them.
+
+.. code-block:: text
+
+   Pad.d1R                      bondpad_70x70                               4
+   Pad.kR                       bondpad_CDNS_701964819630                 576
+   metal1_pin_Offgrid           RM_IHPSG13_1P_256x64_c2_bm_bist          4096
+   metal1_pin_Offgrid           RM_IHPSG13_1P_512x32_c2_bm_bist          2048
+   drc_markers: 1 report databases, 7448 markers inside kit cells, 0 outside
+
+The other 724 are the pad cells' recommended Pad.fR rules at their bond
+pads, as in release 1.0.
+
+8 Open and unchecked
 ====================
 
 - The sign-off's rtl check leaves 118 of 21,468 compare points to random

@@ -12,3 +12,5 @@ r10,215b4f8,whole sign-off,0.969,0.0,0.088,10,0,41657,757258,r10_release.rst
 r11,b9926e4,whole sign-off,0.969,0.0,0.088,10,0,41657,757258,r10_release.rst
 r12,b9926e4,release sign-off,0.969,0.0,0.088,10,0,41657,757258,r10_release.rst
 r13,e7e1e60,whole sign-off,0.969,0.0,0.078,,0,41657,757258,r13_release_1_1.rst
+r14,203b4dc,whole sign-off,0.969,0.0,0.078,,0,41657,757258,r13_release_1_1.rst
+r15,203b4dc,release sign-off,0.969,0.0,0.078,,0,41657,757258,r13_release_1_1.rst

@@ -20,23 +20,25 @@ routing.*
 
 ## Status
 
-**Release 1.1** is built from this commit. It adds the adaptation hold,
-frame bit 7 of the ring (Korcula-DFE interface, section 2.3), to release 1.0
-as a change of the metal and via layers alone, on the spare cells that
+**Release 1.1** is commit 203b4dc. It adds the adaptation hold, frame
+bit 7 of the ring (Korcula-DFE interface, section 2.3), to release 1.0 as
+a change of the metal and via layers alone, on the spare cells that
 release 1.0 placed. Hosts written for release 1.0 must write bit 7 as 0.
-Run r13, a build of commit e7e1e60 from an empty build folder with
-`make signoff SIGNOFF_ARGS=--record`, passed the project's checks and
-ended with SIGNOFF PASS, 30 checks passed and none pending, and set the
-figures in runs/signoff.csv. The release runs, a fresh clone of this
-commit built from an empty folder with `make signoff` and
-`signoff run signoff/korcula.toml --release` on that build, and the kit's
-whole DRC deck on its GDS, are recorded after it. The release is recorded
-in [runs/r13_release_1_1.rst](runs/r13_release_1_1.rst), and release 1.0
-in [runs/r10_release.rst](runs/r10_release.rst).
+A fresh clone of the release commit, built from an empty build folder
+with `make signoff` (run r14), passed the project's checks and ended with
+SIGNOFF PASS, 31 checks passed with the record check and none pending;
+`signoff run signoff/korcula.toml --release` on that build (run r15)
+ended with SIGNOFF PASS, 31 checks passed. Run r13, a build of commit
+e7e1e60 from an empty folder with `--record`, set the figures in
+runs/signoff.csv, and r14's layout equals r13's. The kit's whole DRC
+deck found nothing outside the kit's own cells on release 1.1's GDS. The
+release, its attempts and its checks are recorded in
+[runs/r13_release_1_1.rst](runs/r13_release_1_1.rst), and release 1.0 in
+[runs/r10_release.rst](runs/r10_release.rst).
 
 The table gives each target against the figures of release 1.1.
 
-| Target | Limit | Measured (r13) | State |
+| Target | Limit | Measured (r13 to r15) | State |
 |---|---|---|---|
 | Engine cycles per symbol | at most 10 | 10 | met |
 | Pin-to-pin latency | at most 24 core cycles | 22 | met |
@@ -49,7 +51,7 @@ The table gives each target against the figures of release 1.1.
 | Base layers and placement of release 1.0 | unchanged | unchanged: frozen check, and the GDS compared layer by layer with 0 instances moved | met |
 | Masks changed from release 1.0 | the fewest the routes allow | 7: Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 | open in part |
 | Antenna | 0 | 0 | met |
-| DRC on the GDS with fill | 0 | 0 (sign-off); the kit's whole deck on release 1.1's GDS is not yet counted (release 1.0's: 0 markers outside the kit's own cells) | open |
+| DRC on the GDS with fill | 0 | 0 (sign-off); the kit's whole deck with its extra rules and antenna tables: 0 markers outside the kit's own cells on release 1.1's GDS | met |
 | LVS | 0 errors | pass | met |
 | Equivalence of the ECO netlist to the 1.1 RTL | every compare point proved | 2,006 of 2,006 (own equivalence check); the sign-off's rtl check proves 21,350 of 21,468 and leaves 118 to random cycles | open in part |
 | Bench, BIST and scan shift on the ECO netlist | pass | every bench run, `hold` and BIST included, passes on the RTL and on the ECO netlist (bench and gatesim checks); scan shift through all four chains passes (own check) | met |
@@ -100,8 +102,9 @@ Left open or unchecked:
   moving taps. A write that sets the hold and changes the step size at
   once is not tested.
 - Inside the kit's own cells the whole deck marks the SRAMs' Metal1 pins
-  off the 5 nm grid and recommended pad rules of the pad cells and bond
-  pads.
+  off the 5 nm grid (6,144) and recommended pad rules of the pad cells and
+  bond pads (Pad.fR 724, Pad.kR 576, Pad.d1R 4), on release 1.1's GDS as
+  on release 1.0's.
 - The SRAMs, pads and bond pads are black boxes to the sign-off's DRC
   and LVS.
 - The I/O pads' own current is left out of the static drop, and IOVDD
@@ -132,7 +135,7 @@ The test command, which CI runs, is
 
     make ci
 
-It takes about 18 minutes on 4 threads from an empty build folder,
+It takes about 19 minutes on 4 threads from an empty build folder,
 release 1.0's rebuild and the ECO included.
 
 The sign-off command `signoff` is the project's sign-off and is needed to
