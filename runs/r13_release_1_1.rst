@@ -105,14 +105,16 @@ from the two DEF files.
    * - Nets that only gain a pin left free, global routing on Metal2 to
        Metal5, Metal2 to Metal4 or Metal2 to Metal3
      - those nets keep their Metal4 wires, but the detailed router lays
-       the new branches of 8 of them on Metal4 (up to 243 um long), so
-       9 nets change there
+       the new branches of six of them on Metal4 (up to 243 um long), the
+       cut clock net loses its Metal4 wires and a neighbour moves there,
+       so 8 or 9 nets change on Metal4
    * - As the last, with the wires of the nets that lose a pin kept
-     - the router still takes those wires up, and 9 nets change on Metal4
+     - the router still takes up the cut clock net's Metal4 wires and
+       lays ``net3296`` anew, and 9 nets change on Metal4
 
-A net that must lose a Metal4 wire or gain a Metal4 branch changes the
-mask whatever the neighbours do, so holding the neighbours' wires (the
-router's special-net method) would not lower the count below 7.
+Holding the neighbours' wires as special nets, the router's other way
+of keeping a mask, was not tried. A changed net that loses a Metal4 wire
+or gains a Metal4 branch changes that mask whatever its neighbours do.
 
 3 Checks on the ECO layout
 ==========================
@@ -123,9 +125,10 @@ Via3. Its ``layers`` list names the layers that the check holds
 unchanged, so it lists Via4 to TopMetal2, the metal and via layers that
 the ECO leaves alone, and not the seven that it changes. In r13 every one
 of its 12 items found 0 changes, with 0 cells added, removed, resized or
-moved and 51 nets rerouted. The ``equiv`` check compares the ECO netlist with the resynthesized
-RTL of release 1.1, ``rtl`` compares it with the RTL, and the two spare
-flops of bit 7 join the control fields' qualified crossing. The
+moved and 51 nets rerouted. The ``equiv`` check compares the ECO
+netlist with the resynthesized RTL of release 1.1, ``rtl`` compares it
+with the RTL, and the two spare flops of bit 7 join the control fields'
+qualified crossing. The
 project's own checks on the final layout are given in the next table,
 as run in r13.
 
@@ -159,9 +162,9 @@ run prints its first and last bank swap in the model (111.6 to
 swaps happen at segment boundaries and field-sync captures are kept.
 The BIST run prints the frame that starts BIST and the last read-back
 that shows it busy (216.8 to 249.0 us), so that the memory test runs
-all through its window. Both were measured on the ECO layout, first on
-a build of commit ``e604ab8`` and again on r13's build, with the same
-figures: the BIST window by the sign-off itself and the workload's by
+all through its window. Both were measured on the ECO layout while the
+windows were set, and again on r13's build with the same figures, the
+BIST window by the sign-off itself and the workload's by
 ``make power-workload``. The BIST window draws more, so it is the
 default power run.
 
@@ -181,7 +184,7 @@ default power run.
      - 0.59% (7.04 mV)
      - 0.36% (4.38 mV)
    * - BIST, to the first read-back that shows it done (216.8 to 265.1 us),
-       on the build of ``e604ab8``
+       before the window was shortened
      - 66.2 mW
      - not kept
      - not kept
