@@ -26,6 +26,7 @@
     "rtl/sym_out.sv",
     "rtl/sync_bit.sv",
     "rtl/tap_engine.sv",
+    "rtl/tap_file.sv",
     "rtl/train_ref.sv"
   ],
   "inc": [],

@@ -17,8 +17,9 @@ module bank_ctrl
   input  logic [7:0]        err_avg,
   input  logic [7:0]        cfg_bad_thr,
   input  logic [255:0]      swap_taps,
-  output logic              swap_shift,
+  output logic              swap_store,
   output logic              swap_load,
+  output logic [3:0]        swap_word,
   output logic [255:0]      swap_data,
   output logic              busy,
   output logic [7:0]        set_valid,
@@ -31,10 +32,10 @@ module bank_ctrl
   input  logic [3:0][63:0]  bank_dout
 );
 
-  // one word per tap of a lane ring, two cycles of read latency
+  // one word per tap of a lane, two cycles of read latency
   localparam int WORDS      = 10;
   localparam int LOAD_FIRST = WORDS;
-  localparam int SHIFT_LAST = 2 * WORDS + 1;
+  localparam int LOAD_LAST  = 2 * WORDS + 1;
 
   logic       start;
   logic       op_clk;
@@ -48,7 +49,7 @@ module bank_ctrl
   logic [4:0] count_q;
   logic       store_phase;
   logic       read_phase;
-  logic       shift_phase;
+  logic       write_phase;
   logic       store_done;
   logic       load_done;
   logic [3:0] word;
@@ -87,9 +88,9 @@ module bank_ctrl
   // sequence: store, then read with two cycles of latency into the taps
   assign store_phase = busy && (count_q < 5'(LOAD_FIRST));
   assign read_phase  = busy && !store_phase && (count_q < 5'(LOAD_FIRST + WORDS));
-  assign shift_phase = busy && (count_q >= 5'(LOAD_FIRST + 2));
+  assign write_phase = busy && (count_q >= 5'(LOAD_FIRST + 2));
   assign store_done  = store_phase && (count_q == 5'(WORDS - 1));
-  assign load_done   = busy && (count_q == 5'(SHIFT_LAST));
+  assign load_done   = busy && (count_q == 5'(LOAD_LAST));
   assign word        = store_phase ? count_q[3:0] : 4'(count_q - 5'(LOAD_FIRST));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -121,15 +122,16 @@ module bank_ctrl
     end
   end
 
-  // tap rings: circular during the store, filled during the load
-  assign swap_shift = store_phase || shift_phase;
-  assign swap_load  = shift_phase;
+  // tap words: word k is read at count k and written at count 12 + k
+  assign swap_store = store_phase;
+  assign swap_load  = write_phase;
+  assign swap_word  = store_phase ? count_q[3:0] : 4'(count_q - 5'(LOAD_FIRST + 2));
 
   // The default set is unity at tap 0, the last entry of lane 0.
   always_comb begin
     if (use_default_q) begin
       swap_data = '0;
-      if (count_q == 5'(SHIFT_LAST)) begin
+      if (count_q == 5'(LOAD_LAST)) begin
         swap_data[15:0] = 16'd16384;
       end
     end else begin

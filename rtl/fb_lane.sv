@@ -7,27 +7,25 @@ module fb_lane (
   input  logic               rst_n,
   input  logic               clear,
   input  logic               scan_en,
-  input  logic               exec,
-  input  logic               rotate,
-  input  logic               update_en,
+  input  logic               work,
+  input  logic [9:0]         word_enable,
+  input  logic [3:0]         read_word,
   input  logic               acc_step,
   input  logic               acc_first,
   input  logic [2:0]         filter_code,
   input  logic [2:0]         lms_code,
   input  logic signed [9:0]  err,
   input  logic [2:0]         mu_shift,
-  input  logic               swap_shift,
   input  logic               swap_load,
   input  logic [15:0]        swap_data,
-  output logic [15:0]        head,
+  output logic [15:0]        tap,
   output logic signed [23:0] lane_sum
 );
 
-  logic               ring_clk;
+  logic               product_clk;
   logic               delta_clk;
   logic               acc_clk;
-  logic [15:0]        taps_q [10];
-  logic [15:0]        tail;
+  logic [15:0]        update_value;
   logic signed [16:0] updated;
   logic [1:0]         filter_mag;
   logic               filter_neg;
@@ -49,43 +47,27 @@ module fb_lane (
   logic signed [23:0] acc_base;
   logic signed [23:0] acc_addend;
 
-  // tap ring, oldest tap at the head
-  clock_gate u_ring_gate (
-    .clk         (clk),
-    .enable      (rotate | swap_shift | clear),
-    .test_enable (scan_en),
-    .gated_clk   (ring_clk)
+  // tap words, read in the order of the symbol phase
+  tap_file u_taps (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (clear),
+    .scan_en      (scan_en),
+    .word_enable  (word_enable),
+    .read_word    (read_word),
+    .swap_load    (swap_load),
+    .swap_data    (swap_data),
+    .update_value (update_value),
+    .tap          (tap)
   );
 
-  assign head    = taps_q[0];
-  assign updated = $signed({taps_q[0][15], taps_q[0]}) + 17'(delta_q) + 17'(round_q);
+  assign updated = $signed({tap[15], tap}) + 17'(delta_q) + 17'(round_q);
 
   always_comb begin
-    if (swap_shift) begin
-      tail = swap_load ? swap_data : taps_q[0];
-    end else if (!update_en) begin
-      tail = taps_q[0];
-    end else if (updated[16] != updated[15]) begin
-      tail = updated[16] ? 16'h8000 : 16'h7fff;
+    if (updated[16] != updated[15]) begin
+      update_value = updated[16] ? 16'h8000 : 16'h7fff;
     end else begin
-      tail = updated[15:0];
-    end
-  end
-
-  always_ff @(posedge ring_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 10; i++) begin
-        taps_q[i] <= '0;
-      end
-    end else if (clear) begin
-      for (int i = 0; i < 10; i++) begin
-        taps_q[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < 9; i++) begin
-        taps_q[i] <= taps_q[i + 1];
-      end
-      taps_q[9] <= tail;
+      update_value = updated[15:0];
     end
   end
 
@@ -93,12 +75,19 @@ module fb_lane (
   // (3, 5 and 7 as 2 tap + tap, 4 tap + tap and 8 tap - tap)
   assign filter_neg     = ~filter_code[2];
   assign filter_mag     = filter_code[2] ? filter_code[1:0] : ~filter_code[1:0];
-  assign filter_shifted = 19'($signed(taps_q[0])) <<< filter_mag;
+  assign filter_shifted = 19'($signed(tap)) <<< filter_mag;
   assign filter_addend  = (filter_mag == 2'd0) ? '0
-                        : (filter_mag == 2'd3) ? ~19'($signed(taps_q[0]))
-                        : 19'($signed(taps_q[0]));
+                        : (filter_mag == 2'd3) ? ~19'($signed(tap))
+                        : 19'($signed(tap));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (work),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       prod_q     <= '0;
       prod_neg_q <= 1'b0;
@@ -123,7 +112,7 @@ module fb_lane (
 
   clock_gate u_delta_gate (
     .clk         (clk),
-    .enable      (exec),
+    .enable      (work),
     .test_enable (scan_en),
     .gated_clk   (delta_clk)
   );

@@ -9,27 +9,25 @@ module ff_lane #(
   input  logic               rst_n,
   input  logic               clear,
   input  logic               scan_en,
-  input  logic               exec,
-  input  logic               rotate,
-  input  logic               update_en,
+  input  logic               work,
+  input  logic [9:0]         word_enable,
+  input  logic [3:0]         read_word,
   input  logic               acc_step,
   input  logic               acc_first,
   input  logic signed [9:0]  filter_x,
   input  logic signed [9:0]  lms_x,
   input  logic signed [9:0]  err,
   input  logic [2:0]         mu_shift,
-  input  logic               swap_shift,
   input  logic               swap_load,
   input  logic [15:0]        swap_data,
-  output logic [15:0]        head,
+  output logic [15:0]        tap,
   output logic signed [29:0] lane_sum
 );
 
-  logic               ring_clk;
+  logic               product_clk;
   logic               delta_clk;
   logic               acc_clk;
-  logic [15:0]        taps_q [10];
-  logic [15:0]        tail;
+  logic [15:0]        update_value;
   logic signed [16:0] updated;
   logic signed [25:0] prod_q;
   logic signed [19:0] lms_prod;
@@ -39,54 +37,45 @@ module ff_lane #(
   logic               round_q;
   logic signed [29:0] acc_q;
 
-  // tap ring, oldest tap at the head
-  clock_gate u_ring_gate (
-    .clk         (clk),
-    .enable      (rotate | swap_shift | clear),
-    .test_enable (scan_en),
-    .gated_clk   (ring_clk)
+  // tap words, read in the order of the symbol phase
+  tap_file #(
+    .LAST_TAP_RESET (LAST_TAP_RESET)
+  ) u_taps (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (clear),
+    .scan_en      (scan_en),
+    .word_enable  (word_enable),
+    .read_word    (read_word),
+    .swap_load    (swap_load),
+    .swap_data    (swap_data),
+    .update_value (update_value),
+    .tap          (tap)
   );
 
-  assign head    = taps_q[0];
-  assign updated = $signed({taps_q[0][15], taps_q[0]}) + 17'(delta_q) + 17'(round_q);
+  assign updated = $signed({tap[15], tap}) + 17'(delta_q) + 17'(round_q);
 
   always_comb begin
-    if (swap_shift) begin
-      tail = swap_load ? swap_data : taps_q[0];
-    end else if (!update_en) begin
-      tail = taps_q[0];
-    end else if (updated[16] != updated[15]) begin
-      tail = updated[16] ? 16'h8000 : 16'h7fff;
+    if (updated[16] != updated[15]) begin
+      update_value = updated[16] ? 16'h8000 : 16'h7fff;
     end else begin
-      tail = updated[15:0];
-    end
-  end
-
-  always_ff @(posedge ring_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 9; i++) begin
-        taps_q[i] <= '0;
-      end
-      taps_q[9] <= LAST_TAP_RESET;
-    end else if (clear) begin
-      for (int i = 0; i < 9; i++) begin
-        taps_q[i] <= '0;
-      end
-      taps_q[9] <= LAST_TAP_RESET;
-    end else begin
-      for (int i = 0; i < 9; i++) begin
-        taps_q[i] <= taps_q[i + 1];
-      end
-      taps_q[9] <= tail;
+      update_value = updated[15:0];
     end
   end
 
   // filter product
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (work),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       prod_q <= '0;
     end else begin
-      prod_q <= $signed(taps_q[0]) * filter_x;
+      prod_q <= $signed(tap) * filter_x;
     end
   end
 
@@ -98,7 +87,7 @@ module ff_lane #(
 
   clock_gate u_delta_gate (
     .clk         (clk),
-    .enable      (exec),
+    .enable      (work),
     .test_enable (scan_en),
     .gated_clk   (delta_clk)
   );

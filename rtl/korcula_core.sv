@@ -276,8 +276,9 @@ module korcula_core
   logic        out_seg;
   logic        out_field;
   logic        bank_busy;
-  logic         swap_shift;
+  logic         swap_store;
   logic         swap_load;
+  logic [3:0]   swap_word;
   logic [255:0] swap_data;
   logic [255:0] swap_taps;
 
@@ -318,8 +319,9 @@ module korcula_core
     .out_valid     (out_valid),
     .out_seg       (out_seg),
     .out_field     (out_field),
-    .swap_shift    (swap_shift),
+    .swap_store    (swap_store),
     .swap_load     (swap_load),
+    .swap_word     (swap_word),
     .swap_data     (swap_data),
     .swap_taps     (swap_taps),
     .bank_busy     (bank_busy)
@@ -338,8 +340,9 @@ module korcula_core
     .err_avg          (err_avg),
     .cfg_bad_thr      (cfg_bad_thr),
     .swap_taps        (swap_taps),
-    .swap_shift       (swap_shift),
+    .swap_store       (swap_store),
     .swap_load        (swap_load),
+    .swap_word        (swap_word),
     .swap_data        (swap_data),
     .busy             (bank_busy),
     .set_valid        (set_valid),

@@ -34,8 +34,9 @@ module tap_engine
   output logic         out_valid,
   output logic         out_seg,
   output logic         out_field,
-  input  logic         swap_shift,
+  input  logic         swap_store,
   input  logic         swap_load,
+  input  logic [3:0]   swap_word,
   input  logic [255:0] swap_data,
   output logic [255:0] swap_taps,
   input  logic         bank_busy
@@ -63,7 +64,7 @@ module tap_engine
   logic       interlock;
   logic       take;
   logic       exec;
-  logic       rotate;
+  logic       work;
   logic       update_en;
   logic       hold_now;
 
@@ -74,7 +75,7 @@ module tap_engine
   assign take      = !clear && at_wait && (started_q ? !interlock : (bnd_index == 10'd0));
   assign bnd_take  = clear ? bnd_valid : (at_wait && (!started_q || !interlock));
   assign exec      = (phase_q < PHASE_WAIT) || take;
-  assign rotate    = exec && !window_q;
+  assign work      = exec && !clear;
   assign hold_now  = !started_q || bnd_realign || (hold_left_q != '0);
 
   // A realigned bundle is known only at its take, after most of its own
@@ -137,6 +138,21 @@ module tap_engine
       end
     end
   end
+
+  // The clear holds the phase at 0, so exec stays 1 while it lasts. The
+  // gated registers take the clear on its first cycle and then stop.
+  logic clear_q;
+  logic clear_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= clear;
+    end
+  end
+
+  assign clear_first = clear && !clear_q;
 
   // ================================================================
   // Symbol flags, stable from the take to the next take
@@ -224,7 +240,7 @@ module tap_engine
 
   clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (take | clear),
+    .enable      (take | clear_first),
     .test_enable (scan_en),
     .gated_clk   (history_clk)
   );
@@ -272,7 +288,7 @@ module tap_engine
 
   clock_gate u_decision_gate (
     .clk         (clk),
-    .enable      (take | clear),
+    .enable      (take | clear_first),
     .test_enable (scan_en),
     .gated_clk   (decision_clk)
   );
@@ -325,7 +341,9 @@ module tap_engine
   logic signed [9:0]  ff_lms_x [3];
   logic [2:0]         fb_filter_code [FB_LANES];
   logic [2:0]         fb_lms_code [FB_LANES];
-  logic [15:0]        heads [16];
+  logic [15:0]        taps [16];
+  logic [3:0]         read_word;
+  logic [9:0]         word_enable;
   logic signed [29:0] ff_sums [3];
   logic signed [23:0] fb_sums [FB_LANES];
 
@@ -381,28 +399,39 @@ module tap_engine
     end
   end
 
+  // Cycle c reads and updates word c of every lane; the store reads
+  // word k and the load writes word k in the swap's own counts.
+  assign read_word = swap_store ? swap_word : phase_q;
+
+  always_comb begin
+    for (int w = 0; w < 10; w++) begin
+      word_enable[w] = clear_first
+                     || (exec && update_en && (phase_q == 4'(w)))
+                     || (swap_load && (swap_word == 4'(w)));
+    end
+  end
+
   for (genvar l = 0; l < 3; l++) begin : g_ff
     ff_lane #(
       .LAST_TAP_RESET ((l == 0) ? 16'd16384 : 16'd0)
     ) u_lane (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .clear      (clear),
-      .scan_en    (scan_en),
-      .exec       (exec),
-      .rotate     (rotate),
-      .update_en  (update_en),
-      .acc_step   (acc_step_q),
-      .acc_first  (acc_first_q),
-      .filter_x   (ff_filter_x[l]),
-      .lms_x      (ff_lms_x[l]),
-      .err        (lms_err),
-      .mu_shift   (mu_ff_shift),
-      .swap_shift (swap_shift),
-      .swap_load  (swap_load),
-      .swap_data  (swap_data[16 * l +: 16]),
-      .head       (heads[l]),
-      .lane_sum   (ff_sums[l])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .clear       (clear),
+      .scan_en     (scan_en),
+      .work        (work),
+      .word_enable (word_enable),
+      .read_word   (read_word),
+      .acc_step    (acc_step_q),
+      .acc_first   (acc_first_q),
+      .filter_x    (ff_filter_x[l]),
+      .lms_x       (ff_lms_x[l]),
+      .err         (lms_err),
+      .mu_shift    (mu_ff_shift),
+      .swap_load   (swap_load),
+      .swap_data   (swap_data[16 * l +: 16]),
+      .tap         (taps[l]),
+      .lane_sum    (ff_sums[l])
     );
   end
 
@@ -412,31 +441,30 @@ module tap_engine
       .rst_n       (rst_n),
       .clear       (clear),
       .scan_en     (scan_en),
-      .exec        (exec),
-      .rotate      (rotate),
-      .update_en   (update_en),
+      .work        (work),
+      .word_enable (word_enable),
+      .read_word   (read_word),
       .acc_step    (acc_step_q),
       .acc_first   (acc_first_q),
       .filter_code (fb_filter_code[m]),
       .lms_code    (fb_lms_code[m]),
       .err         (lms_err),
       .mu_shift    (mu_fb_shift),
-      .swap_shift  (swap_shift),
       .swap_load   (swap_load),
       .swap_data   (swap_data[16 * (m + 3) +: 16]),
-      .head        (heads[m + 3]),
+      .tap         (taps[m + 3]),
       .lane_sum    (fb_sums[m])
     );
   end
 
   // lane l in slot l % 4 of bank l / 4
   for (genvar s = LANES; s < 16; s++) begin : g_spare_slot
-    assign heads[s] = '0;
+    assign taps[s] = '0;
   end
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      swap_taps[16 * s +: 16] = heads[s];
+      swap_taps[16 * s +: 16] = taps[s];
     end
   end
 

@@ -48,8 +48,9 @@ module tap_engine_tb;
   logic              out_valid;
   logic              out_seg;
   logic              out_field;
-  logic              swap_shift;
+  logic              swap_store;
   logic              swap_load;
+  logic [3:0]        swap_word;
   logic [255:0]      swap_data;
   logic [255:0]      swap_taps;
   logic              bank_busy;
@@ -91,8 +92,9 @@ module tap_engine_tb;
     .out_valid    (out_valid),
     .out_seg      (out_seg),
     .out_field    (out_field),
-    .swap_shift   (swap_shift),
+    .swap_store   (swap_store),
     .swap_load    (swap_load),
+    .swap_word    (swap_word),
     .swap_data    (swap_data),
     .swap_taps    (swap_taps),
     .bank_busy    (bank_busy)
@@ -111,8 +113,9 @@ module tap_engine_tb;
     .err_avg          (err_avg),
     .cfg_bad_thr      (cfg_bad_thr),
     .swap_taps        (swap_taps),
-    .swap_shift       (swap_shift),
+    .swap_store       (swap_store),
     .swap_load        (swap_load),
+    .swap_word        (swap_word),
     .swap_data        (swap_data),
     .busy             (bank_busy),
     .set_valid        (set_valid),
