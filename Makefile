@@ -118,14 +118,6 @@ $(FLOW_DIR)/%.detail.png: $(FLOW_DIR)/%.def flow/korcula_routed_picture.tcl flow
 	  $(OPENROAD_RUN) flow/korcula_routed_picture.tcl > $(FLOW_DIR)/$*.detail.png.log 2>&1
 	convert $(FLOW_DIR)/$*.detail.full.png +dither -colors 32 -define png:compression-level=9 $@
 
-# Release 1.1's changed nets and the spares they join, highlighted over
-# the placed cells. Highlights need the open tool's drawing window, which
-# runs offscreen.
-$(FLOW_DIR)/%.eco.png: $(FLOW_DIR)/%.def flow/korcula_eco_picture.tcl flow/korcula_views.tcl
-	KORCULA_DEF=$< KORCULA_PNG=$(FLOW_DIR)/$*.eco.full.png $(subst -exit,-gui -exit,$(OPENROAD_RUN)) \
-	  flow/korcula_eco_picture.tcl > $(FLOW_DIR)/$*.eco.png.log 2>&1
-	convert $(FLOW_DIR)/$*.eco.full.png +dither -colors 16 -define png:compression-level=9 $@
-
 pictures: $(FLOW_DIR)/1_floorplan.png $(FLOW_DIR)/4_place.png $(FLOW_DIR)/10_eco.routed.png \
           $(FLOW_DIR)/10_eco.detail.png
 
@@ -179,7 +171,7 @@ VERILATOR ?= verilator
 VERIF_DIR ?= build/verif
 KIT_CELLS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-.PHONY: unit netlist equiv equiv-fails reset-check reset-check-rtl reset-check-netlist eco-ci \
+.PHONY: unit netlist equiv equiv-fails reset-check reset-check-rtl reset-check-netlist \
         reset-check-fails scan-shift scan-shift-fails scan-shift-stand-in ci signoff-function
 
 # ------------------------------------------------------------------ unit benches
@@ -335,17 +327,9 @@ SIGNOFF_DIR = $(VERIF_DIR)/signoff
 signoff-function:
 	$(SIGNOFF) run signoff/korcula.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function -j $(THREADS)
 
-# Release 1.1's ECO on release 1.0's rebuilt layout: its proof against
-# the RTL, the spare-cell rules and the sign-off's frozen check.
-eco-ci: $(FLOW_DIR)/final.def
-	$(MAKE) --no-print-directory equiv-final check-spares check-spares-fails eco-splice-fails
-	$(SIGNOFF) run signoff/korcula.toml --only frozen --out $(SIGNOFF_DIR)/frozen -j $(THREADS) \
-	  | tee $(SIGNOFF_DIR)/frozen.log
-	@grep -qE '^PASS +frozen' $(SIGNOFF_DIR)/frozen.log
-
 # Steps run in order and the first failure ends the run. The floorplan
 # check runs inside flow-ci.
-CI_STEPS = signoff-function unit flow-ci equiv reset-check scan-shift early eco-ci
+CI_STEPS = signoff-function unit flow-ci equiv reset-check scan-shift early
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -356,54 +340,18 @@ ci:
 	done
 
 # ==================================================================
-# Release 1.0, rebuilt from its commit
-# ==================================================================
-
-# Release 1.1 is a metal-only change of release 1.0's routed layout. The
-# start is rebuilt from the release commit's own files in a folder of its
-# own, with the thread count of the release runs, which the flow repeats
-# byte for byte.
-BASE_COMMIT  ?= b9926e4
-BASE_DIR     ?= build/base
-BASE_THREADS  = 4
-BASE_SRC      = $(BASE_DIR)/src
-BASE_FLOW     = $(BASE_SRC)/build/flow/korcula
-BASE_FINISH   = $(BASE_SRC)/build/finish
-
-.PHONY: base
-
-$(BASE_DIR)/commit.stamp: FORCE
-	@mkdir -p $(BASE_DIR)
-	@git rev-parse --verify $(BASE_COMMIT)^{commit} > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(BASE_FLOW)/final.gds: $(BASE_DIR)/commit.stamp
-	rm -rf $(BASE_SRC)
-	mkdir -p $(BASE_SRC)
-	git archive $$(cat $<) | tar -x -C $(BASE_SRC)
-	cd $(BASE_SRC) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
-	  $(MAKE) build/flow/korcula/final.gds THREADS=$(BASE_THREADS) > ../build.log 2>&1 \
-	  || (tail -20 ../build.log; exit 1)
-	sha256sum $(BASE_FLOW)/final.def $(BASE_FLOW)/final.gds
-
-$(BASE_FLOW)/final.def $(BASE_FLOW)/final.odb $(BASE_FLOW)/1_floorplan.def $(BASE_FLOW)/scan_chains.txt \
-  $(BASE_FINISH)/unfilled.gds $(BASE_FINISH)/fill.gds: $(BASE_FLOW)/final.gds
-
-base: $(BASE_FLOW)/final.gds
-
-# ==================================================================
 # Finishing, GDS, hand-off views and the layout's own checks
 # ==================================================================
 
-# FINISH_IN is the routed database that the finishing stage of a fresh
-# layout starts from. The GDS work files (seal ring, keep-outs, fill)
+# FINISH_IN is the routed database that the finishing stage
+# starts from. The GDS work files (seal ring, keep-outs, fill)
 # stay in FINISH_WORK.
 FINISH_IN   ?= $(FLOW_DIR)/10_eco.odb
 FINISH_WORK ?= build/finish
 HANDOFF_DIR ?= build/handoff
 MAP_COPIES  ?= doc/maps
 CHECK_DEF   ?= $(FLOW_DIR)/final.def
-START_DEF   ?= $(BASE_FLOW)/1_floorplan.def
+START_DEF   ?= $(FLOW_DIR)/1_floorplan.def
 KLAYOUT     ?= klayout
 FILL_THREADS ?= 6
 
@@ -411,63 +359,21 @@ KIT_REF      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_KLAYOUT  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: finish fresh-gds metal-eco eco-splice-fails gds compare-gds compare-gds-fails handoff layout-checks layout-checks-fail scan-shift-final equiv-final reset-check-final \
+.PHONY: finish gds handoff layout-checks layout-checks-fail scan-shift-final equiv-final reset-check-final \
         check-decap check-decap-fails check-spares check-spares-fails \
         check-utilization check-utilization-fails check-port-clocks check-port-clocks-fails
 
-# ------------------------------------------------------------------ finishing stage of a fresh layout
-$(FLOW_DIR)/fresh.stamp: $(FINISH_IN:.odb=.def) flow/korcula_finish.tcl $(FLOW_COMMON) FORCE
+# ------------------------------------------------------------------ finishing stage
+$(FLOW_DIR)/final.stamp: $(FINISH_IN:.odb=.def) flow/korcula_finish.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/fresh.def: $(FLOW_DIR)/fresh.stamp
-	KORCULA_FINISH_IN=$(FINISH_IN) $(PNR_RUN) flow/korcula_finish.tcl > $(FLOW_DIR)/fresh.log 2>&1 || (tail -20 $(FLOW_DIR)/fresh.log; exit 1)
-	$(call no_unmatched,$(FLOW_DIR)/fresh.log)
-
-finish: $(FLOW_DIR)/fresh.def
-
-# ------------------------------------------------------------------ metal-only ECO
-# Release 1.1: the adaptation hold on release 1.0's spare cells, wired in
-# the metal and via layers alone. The first step joins the spares to the
-# logic, the second cuts the wire of the lost pins out of release 1.0's
-# DEF, the router then lays the new connections with every other net
-# held, and the last step splices them in and times the result. The
-# record lists each spare used.
-ECO_SCRIPTS = flow/korcula_metal_eco.tcl flow/korcula_eco_wires.py flow/korcula_eco_route.tcl flow/korcula_eco_final.tcl
-ECO_HELD    = Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
-ECO_SPLICE  = python3 flow/korcula_eco_wires.py splice --def $(FLOW_DIR)/eco_cut.def --routed $(FLOW_DIR)/eco_routed.def \
-              --changes $(FLOW_DIR)/eco_changes.txt --nets $(FLOW_DIR)/eco_routed_nets.txt \
-              $(addprefix --lef ,$(wordlist 1,2,$(GDS_LEFS)))
-
-$(FLOW_DIR)/final.stamp: $(BASE_FLOW)/final.def $(ECO_SCRIPTS) $(FLOW_COMMON) FORCE
-	$(stamp)
-
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb &: $(FLOW_DIR)/final.stamp
-	KORCULA_BASE_DB=$(BASE_FLOW)/final.odb $(PNR_RUN) flow/korcula_metal_eco.tcl > $(FLOW_DIR)/final.log 2>&1 \
-	  || (tail -20 $(FLOW_DIR)/final.log; exit 1)
-	python3 flow/korcula_eco_wires.py prune --def $(FLOW_DIR)/eco_connected.def --base-def $(BASE_FLOW)/final.def \
-	  --changes $(FLOW_DIR)/eco_changes.txt $(addprefix --lef ,$(wordlist 1,2,$(GDS_LEFS))) --held $(ECO_HELD) \
-	  --output $(FLOW_DIR)/eco_cut.def --route-list $(FLOW_DIR)/eco_routed_nets.txt --report $(FLOW_DIR)/eco_cut.rpt \
-	  >> $(FLOW_DIR)/final.log || (tail -20 $(FLOW_DIR)/final.log; exit 1)
-	KORCULA_ECO_DEF=$(FLOW_DIR)/eco_cut.def KORCULA_ECO_NETS=$(FLOW_DIR)/eco_routed_nets.txt \
-	  $(PNR_RUN) flow/korcula_eco_route.tcl >> $(FLOW_DIR)/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final.log; exit 1)
-	$(ECO_SPLICE) --drc $(FLOW_DIR)/eco_route_drc.rpt --output $(FLOW_DIR)/eco_spliced.def \
-	  --wires $(FLOW_DIR)/eco_wires.txt >> $(FLOW_DIR)/final.log || (tail -20 $(FLOW_DIR)/final.log; exit 1)
-	KORCULA_ECO_DB=$(FLOW_DIR)/eco_connected.odb KORCULA_ECO_WIRES=$(FLOW_DIR)/eco_wires.txt \
-	  $(PNR_RUN) flow/korcula_eco_final.tcl >> $(FLOW_DIR)/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final.log; exit 1)
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.stamp
+	KORCULA_FINISH_IN=$(FINISH_IN) $(PNR_RUN) flow/korcula_finish.tcl > $(FLOW_DIR)/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final.log; exit 1)
 	$(call no_unmatched,$(FLOW_DIR)/final.log)
-	grep -E '^korcula: ' $(FLOW_DIR)/final.log | grep -vE 'parasitics of' > $(FLOW_DIR)/eco_record.txt
 
-metal-eco: $(FLOW_DIR)/final.def
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.def
 
-# The splice must refuse the router's result when a routed net keeps a
-# marker.
-eco-splice-fails: $(FLOW_DIR)/final.def
-	python3 tests/cases/routed_net_marker.py $(FLOW_DIR)/eco_route_drc.rpt $(FLOW_DIR)/eco_routed_nets.txt \
-	  $(FLOW_DIR)/bad_eco_route_drc.rpt > $(FLOW_DIR)/bad_eco_net.txt
-	@if $(ECO_SPLICE) --drc $(FLOW_DIR)/bad_eco_route_drc.rpt --output $(FLOW_DIR)/bad_eco_spliced.def \
-	  --wires $(FLOW_DIR)/bad_eco_wires.txt > $(FLOW_DIR)/bad_eco_splice.log; then \
-	  echo "the splice took a routed net with a marker"; exit 1; fi
-	@grep -F "1 router markers on the routed nets" $(FLOW_DIR)/bad_eco_splice.log
+finish: $(FLOW_DIR)/final.def
 
 # ------------------------------------------------------------------ GDS
 # The cells' layouts are the kit's (the bond pad's is the flow
@@ -482,8 +388,7 @@ GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_i
             $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
             $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
-# A fresh layout is merged and filled whole.
-$(FLOW_DIR)/fresh.gds: $(FLOW_DIR)/fresh.def flow/korcula_gds.py flow/korcula_fill.drc
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/korcula_gds.py flow/korcula_fill.drc
 	@mkdir -p $(FINISH_WORK)
 	read width height < <(python3 flow/korcula_gds.py die --def $<); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz \
@@ -497,38 +402,6 @@ $(FLOW_DIR)/fresh.gds: $(FLOW_DIR)/fresh.def flow/korcula_gds.py flow/korcula_fi
 	  -rd output=$(FINISH_WORK)/fill.gds -rd threads=$(FILL_THREADS) > $(FINISH_WORK)/fill.log 2>&1 \
 	  || (tail -20 $(FINISH_WORK)/fill.log; exit 1)
 	python3 flow/korcula_gds.py fill --design $(FINISH_WORK)/unfilled.gds --fill $(FINISH_WORK)/fill.gds --output $@
-
-fresh-gds: $(FLOW_DIR)/fresh.gds
-
-# Release 1.1's GDS keeps release 1.0's diffusion and poly fill. Its
-# metals are filled again only in windows around the metal that the ECO
-# changed, and release 1.0's metal fill is kept elsewhere, because the
-# fill's origins follow each piece of open area and a new wire across a
-# long channel would move its fill for hundreds of microns.
-ECO_WORK        ?= build/eco
-ECO_FILL_SUFFIX ?= _eco
-
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(BASE_FINISH)/unfilled.gds $(BASE_FINISH)/fill.gds \
-                       flow/korcula_gds.py flow/korcula_fill.drc
-	@mkdir -p $(ECO_WORK)
-	read width height < <(python3 flow/korcula_gds.py die --def $<); \
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz \
-	  -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$width -rd height=$$height \
-	  -rd output=$(abspath $(ECO_WORK))/sealring.gds > $(ECO_WORK)/sealring.log 2>&1
-	python3 flow/korcula_gds.py merge --def $< $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
-	  --layer-map $(PLATFORM_DIR)/sg13g2.map --seal-ring $(ECO_WORK)/sealring.gds \
-	  --keepout $(ECO_WORK)/keepout.gds --output $(ECO_WORK)/unfilled.gds > $(ECO_WORK)/merge.log 2>&1 \
-	  || (grep -v 'No mapping' $(ECO_WORK)/merge.log | tail -20; exit 1)
-	python3 flow/korcula_gds.py windows --design $(ECO_WORK)/unfilled.gds \
-	  --base-design $(BASE_FINISH)/unfilled.gds --base-fill $(BASE_FINISH)/fill.gds --windows $(ECO_WORK)/windows.gds \
-	  --kept-fill $(ECO_WORK)/kept_fill.gds --threads $(FILL_THREADS) > $(ECO_WORK)/windows.log
-	$(KLAYOUT) -b -r flow/korcula_fill.drc -rd input=$(ECO_WORK)/unfilled.gds -rd keepout=$(ECO_WORK)/keepout.gds \
-	  -rd output=$(ECO_WORK)/metal_fill.gds -rd threads=$(FILL_THREADS) -rd front=0 \
-	  -rd windows=$(ECO_WORK)/windows.gds -rd kept=$(ECO_WORK)/kept_fill.gds -rd suffix=$(ECO_FILL_SUFFIX) \
-	  > $(ECO_WORK)/fill.log 2>&1 || (tail -20 $(ECO_WORK)/fill.log; exit 1)
-	python3 flow/korcula_gds.py fill --design $(ECO_WORK)/unfilled.gds \
-	  --fill $(ECO_WORK)/metal_fill.gds --fill $(ECO_WORK)/kept_fill.gds \
-	  --front-fill $(BASE_FINISH)/fill.gds --output $@ --fill-output $(ECO_WORK)/fill.gds
 
 gds: $(FLOW_DIR)/final.gds
 
@@ -607,20 +480,25 @@ $(HANDOFF_DIR)/pad_map.txt $(HANDOFF_DIR)/spare_cells.txt &: $(HANDOFF_DIR)/maps
 handoff: $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF_VIEWS)
 
-# Release 1.1 keeps release 1.0's abstract and pads, so its LEF and pad
-# map must equal those of release 1.0, written from its commit.
-BASE_HANDOFF = $(BASE_SRC)/build/handoff
+# The package and board stay, so the abstract and the pad map must equal
+# release 1.1's byte for byte. Their hashes were taken from release 1.1's
+# hand-off views (commit 772fdac).
+RELEASED_VIEWS = doc/maps/released_views.sha256
 
-$(BASE_HANDOFF)/korcula_chip.lef $(BASE_HANDOFF)/pad_map.txt &: $(BASE_FLOW)/final.gds
-	cd $(BASE_SRC) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
-	  $(MAKE) build/handoff/korcula_chip.lef build/handoff/pad_map.txt THREADS=$(BASE_THREADS) > ../handoff.log 2>&1 \
-	  || (tail -20 ../handoff.log; exit 1)
+.PHONY: handoff-unchanged handoff-unchanged-fails
+handoff-unchanged: $(HANDOFF_TOP).lef $(HANDOFF_DIR)/pad_map.txt
+	cd $(HANDOFF_DIR) && sha256sum --strict -c $(CURDIR)/$(RELEASED_VIEWS)
+	@echo "handoff-unchanged: LEF and pad map equal release 1.1's"
 
-.PHONY: handoff-unchanged
-handoff-unchanged: $(HANDOFF_TOP).lef $(HANDOFF_DIR)/pad_map.txt $(BASE_HANDOFF)/korcula_chip.lef $(BASE_HANDOFF)/pad_map.txt
-	cmp $(HANDOFF_TOP).lef $(BASE_HANDOFF)/korcula_chip.lef
-	cmp $(HANDOFF_DIR)/pad_map.txt $(BASE_HANDOFF)/pad_map.txt
-	@echo "handoff-unchanged: LEF and pad map equal release 1.0's"
+# The comparison must reject a pad map with one pad's line changed.
+handoff-unchanged-fails: $(HANDOFF_TOP).lef $(HANDOFF_DIR)/pad_map.txt
+	rm -rf $(HANDOFF_DIR)/bad
+	mkdir -p $(HANDOFF_DIR)/bad
+	cp $(HANDOFF_TOP).lef $(HANDOFF_DIR)/bad/
+	sed '0,/sym_clk/s/sym_clk/sym_clock/' $(HANDOFF_DIR)/pad_map.txt > $(HANDOFF_DIR)/bad/pad_map.txt
+	@if (cd $(HANDOFF_DIR)/bad && sha256sum --strict -c $(CURDIR)/$(RELEASED_VIEWS)) > $(HANDOFF_DIR)/bad/check.log 2>&1; then \
+	  echo "handoff-unchanged passed a changed pad map"; exit 1; fi
+	@grep -E '^pad_map.txt: FAILED$$' $(HANDOFF_DIR)/bad/check.log
 
 # ------------------------------------------------------------------ kit DRC deck
 # The kit's whole deck, its extra rules and antenna tables included, which
@@ -651,33 +529,6 @@ drc-markers-fails:
 	@if python3 scripts/drc_markers.py $(FLOW_DIR)/final.def $(KIT_DRC_DIR)/bad_run > $(KIT_DRC_DIR)/bad_markers.txt 2>&1; then \
 	  echo "drc_markers passed a marker in the core"; exit 1; fi
 	@grep -E '^FAIL .*outside the kit cells' $(KIT_DRC_DIR)/bad_markers.txt
-
-# ------------------------------------------------------------------ comparison with release 1.0
-# Layer by layer and instance by instance against release 1.0's GDS. Only
-# the masks that the ECO's routes change may differ, and every instance
-# must keep its cell, position and orientation.
-CHANGED_MASKS ?= Metal1,Via1,Metal2,Via2,Metal3
-COMPARE_GDS    = python3 scripts/compare_gds.py $(BASE_FLOW)/final.gds $(1) --allow $(CHANGED_MASKS) --threads $(THREADS)
-
-compare-gds: $(BASE_FLOW)/final.gds $(FLOW_DIR)/final.gds
-	@mkdir -p $(ECO_WORK)
-	$(call COMPARE_GDS,$(FLOW_DIR)/final.gds) 2>&1 | tee $(ECO_WORK)/compare.log
-
-# compare_case SCRIPT OF THE BAD INPUT, NAME, LINE OF THE EXPECTED FAILURE
-# The script prints what it changed, which the line can quote.
-define compare_case
-	@mkdir -p $(ECO_WORK)/bad
-	python3 tests/cases/$(1) $(FLOW_DIR)/final.gds $(ECO_WORK)/bad/$(2).gds > $(ECO_WORK)/bad/$(2).txt
-	@if $(call COMPARE_GDS,$(ECO_WORK)/bad/$(2).gds) > $(ECO_WORK)/bad/compare_$(2).log 2>&1; then \
-	  echo "compare_gds passed a bad GDS ($(2))"; exit 1; fi
-	@grep -F "$(3)" $(ECO_WORK)/bad/compare_$(2).log
-endef
-
-# The comparison must reject a copy of the new GDS with one standard cell
-# moved by a site, and one with a shape added on Activ.
-compare-gds-fails: $(BASE_FLOW)/final.gds $(FLOW_DIR)/final.gds
-	$(call compare_case,bad_gds_placement.py,moved_cell,FAIL moved $$(cat $(ECO_WORK)/bad/moved_cell.txt) sg13g2_inv_)
-	$(call compare_case,bad_gds_activ.py,activ_shape,FAIL mask Activ changed)
 
 # ------------------------------------------------------------------ layout checks
 # Each check reads a DEF and ends with exit 1 on a failure. Each has a
@@ -756,9 +607,8 @@ check-port-clocks-fails: $(CHECK_DEF)
 	@grep -E '^FAIL samples +clock spread' $(CHECK_WORK)/check_late_sample_clock.log
 
 # Scan shift through every chain of the final layout's netlist, in a
-# folder of its own beside the stitched netlist's run. The ECO keeps
-# release 1.0's chains, so their order is release 1.0's.
-FINAL_SCAN_CHAINS ?= $(BASE_FLOW)/scan_chains.txt
+# folder of its own beside the stitched netlist's run.
+FINAL_SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 
 scan-shift-final: $(CHECK_DEF)
 	$(MAKE) --no-print-directory scan-shift VERIF_DIR=build/verif_final SCAN_DEF=$< SCAN_CHAINS=$(FINAL_SCAN_CHAINS)
@@ -772,9 +622,9 @@ reset-check-final: $(CHECK_DEF)
 	$(MAKE) --no-print-directory reset-check-netlist VERIF_DIR=build/verif_final LAST_DEF=$<
 
 layout-checks: check-decap check-spares check-utilization check-port-clocks scan-shift-final equiv-final \
-               reset-check-final compare-gds
+               reset-check-final
 layout-checks-fail: check-decap-fails check-spares-fails check-utilization-fails check-port-clocks-fails \
-                    compare-gds-fails
+                    handoff-unchanged-fails
 
 # ------------------------------------------------------------------ sign-off
 # The whole chain from the RTL: layout, GDS, hand-off views, the
@@ -788,10 +638,28 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/synth.v
 	$(MAKE) --no-print-directory layout-checks reset-check-rtl
 	$(SIGNOFF) run signoff/korcula.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
-# The workload's power and drop in its peak window on the same layout,
-# beside the sign-off's own in the BIST window, which draws more.
-POWER_WORKLOAD_DIR ?= build/signoff_power_workload
+# The BIST window's power and drop on the same layout, beside the
+# sign-off's own in the workload's peak window, which draws more.
+POWER_BIST_DIR ?= build/signoff_power_bist
 
-.PHONY: power-workload
-power-workload: $(FLOW_DIR)/final.def
-	$(SIGNOFF) run signoff/korcula.toml -D power_run=workload --only power,ir --out $(POWER_WORKLOAD_DIR) -j $(THREADS)
+.PHONY: power-bist
+power-bist: $(FLOW_DIR)/final.def
+	$(SIGNOFF) run signoff/korcula.toml -D power_run=bist --only power,ir,goals --out $(POWER_BIST_DIR) -j $(THREADS)
+
+# ------------------------------------------------------------------ power breakdown
+# Each window's power by cell class and register group, from the
+# sign-off's per-instance table and activity.
+POWER_WINDOW_workload = build/signoff/korcula
+POWER_WINDOW_bist     = $(POWER_BIST_DIR)
+POWER_RTL_REV ?=
+
+build/power_breakdown/%.txt: scripts/power_breakdown.py $(FLOW_DIR)/final.def
+	@mkdir -p $(dir $@)
+	python3 scripts/power_breakdown.py --def $(FLOW_DIR)/final.def --power $(POWER_WINDOW_$*)/power --label $* \
+	  $(if $(POWER_RTL_REV),--rtl-rev $(POWER_RTL_REV)) --out build/power_breakdown/$* > $@
+
+build/power_breakdown/bist.txt: $(POWER_BIST_DIR)/power/instances.tsv
+build/power_breakdown/workload.txt: build/signoff/korcula/power/instances.tsv
+
+.PHONY: power-breakdown
+power-breakdown: build/power_breakdown/bist.txt build/power_breakdown/workload.txt

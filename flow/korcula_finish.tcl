@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# korcula_finish.tcl  Filler cells of a fresh layout
+# korcula_finish.tcl  Filler cells and final database
 # ------------------------------------------------------------------
 
 source flow/korcula_setup.tcl
@@ -38,4 +38,4 @@ foreach inst [$block getInsts] {
 }
 puts "korcula: $fillers filler cells"
 
-save_stage fresh
+save_stage final

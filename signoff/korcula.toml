@@ -7,26 +7,24 @@ design = "design.json"
 
 # ------------------------------------------------------------------ power run
 # Power and static drop take their activity from one bench run, whose
-# [power] table is included by name. The BIST window draws more than the
-# workload's peak window (run r13), so BIST is the default, and the
-# workload is measured beside it with -D power_run=workload.
+# [power] table is included by name. In release 2.0 the workload's peak
+# window draws more than the BIST window, so the workload is the
+# default, and BIST is measured beside it with -D power_run=bist.
 [vars]
-power_run = "bist"
+power_run = "workload"
+flow      = "build/flow/korcula"
 
 [files]
-synth = "build/flow/korcula/synth.v"
-def = "build/flow/korcula/final.def"
-gds = "build/flow/korcula/final.gds"
+synth = "$flow/synth.v"
+def   = "$flow/final.def"
+gds   = "$flow/final.gds"
 
-# ------------------------------------------------------------------ frozen
-# Release 1.1 changes release 1.0's routed layout in the metal and via
-# layers alone. The ECO's wires lie on Metal1 to Metal3, and the check
-# holds every layer from Via3 up to release 1.0's shapes.
-[frozen]
-start = "build/base/src/build/flow/korcula/final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.1 adds the adaptation hold on release 1.0's spare cells, in metal only"
+# ------------------------------------------------------------------ goals
+# Release 2.0 is built to draw 15% less than release 1.1 in the peak
+# workload window (66.3 mW), in both power windows.
+[[goal]]
+figure = "power_mw"
+max = 56.4
 
 # ------------------------------------------------------------------ decks
 # The kit's extra rules take over an hour on this die; the release bars
@@ -150,9 +148,9 @@ reason = "held status, loaded by the ring when the synchronized request toggle c
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_ring.flags_q", "u_core.u_ring.fields_q", "spare_35_0"]
-to = ["u_core.u_ring.cfg_flags_q", "u_core.u_ring.cfg_fields_q", "spare_27_0"]
-reason = "held control fields, loaded by the core when the synchronized control toggle changes; bit 7 is carried by two spare flops"
+from = ["u_core.u_ring.flags_q", "u_core.u_ring.fields_q"]
+to = ["u_core.u_ring.cfg_flags_q", "u_core.u_ring.cfg_fields_q"]
+reason = "held control fields, loaded by the core when the synchronized control toggle changes"
 
 [[crossing]]
 scheme = "qualified"
