@@ -177,9 +177,23 @@ module korcula_core
   logic bist_hold;
   logic bist_clear_valid;
   logic datapath_clear;
+  logic datapath_clear_q;
+  logic clear_first;
 
   // soft reset and BIST hold act at core clock edges
   assign datapath_clear = cfg_eq_srst | bist_hold;
+
+  // The clear holds for as long as the reset or BIST lasts. Gated
+  // registers take it in its first cycle and then stop.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      datapath_clear_q <= 1'b0;
+    end else begin
+      datapath_clear_q <= datapath_clear;
+    end
+  end
+
+  assign clear_first = datapath_clear && !datapath_clear_q;
 
   // ================================================================
   // Sample interface
@@ -233,6 +247,7 @@ module korcula_core
     .clk              (core_clk),
     .rst_n            (core_rst_n),
     .clear            (datapath_clear),
+    .clear_first      (clear_first),
     .scan_en          (scan_en),
     .bnd_take         (bnd_take),
     .bnd_valid        (bnd_valid),
@@ -293,6 +308,7 @@ module korcula_core
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .clear         (datapath_clear),
+    .clear_first   (clear_first),
     .scan_en       (scan_en),
     .bnd_valid     (bnd_valid),
     .bnd_data      (bnd_data),
@@ -362,9 +378,10 @@ module korcula_core
   sym_out u_sym_out (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
-    .clear      (datapath_clear),
-    .scan_en    (scan_en),
-    .sym_clk_in (sym_clk_muxed),
+    .clear       (datapath_clear),
+    .clear_first (clear_first),
+    .scan_en     (scan_en),
+    .sym_clk_in  (sym_clk_muxed),
     .sym_rst_n  (sym_rst_n),
     .divider_q  (divider_q),
     .out_strobe (out_strobe),

@@ -6,6 +6,7 @@ module scorer_correlator (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             clear,
+  input  logic             clear_first,
   input  logic             scan_en,
   input  logic             start,
   input  logic             start_parity,
@@ -299,7 +300,7 @@ module scorer_correlator (
   // new q
   clock_gate u_q_gate (
     .clk         (clk),
-    .enable      (apply | clear),
+    .enable      (apply | clear_first),
     .test_enable (scan_en),
     .gated_clk   (q_clk)
   );

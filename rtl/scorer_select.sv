@@ -8,6 +8,7 @@ module scorer_select
   input  logic             clk,
   input  logic             rst_n,
   input  logic             clear,
+  input  logic             clear_first,
   input  logic             scan_en,
   input  logic             take_q,
   input  logic [9:0]       index_q,
@@ -131,7 +132,7 @@ module scorer_select
 
     clock_gate u_segavg_gate (
       .clk         (clk),
-      .enable      ((run_q & ~scan_q & (step_q == a)) | clear),
+      .enable      ((run_q & ~scan_q & (step_q == a)) | clear_first),
       .test_enable (scan_en),
       .gated_clk   (segavg_clk[a])
     );
@@ -230,7 +231,7 @@ module scorer_select
 
   clock_gate u_decision_gate (
     .clk         (clk),
-    .enable      (segment_end | clear),
+    .enable      (segment_end | clear_first),
     .test_enable (scan_en),
     .gated_clk   (decision_clk)
   );

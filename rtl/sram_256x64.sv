@@ -20,6 +20,8 @@ module sram_256x64 (
 );
 
   logic        macro_clk;
+  logic        read_q;
+  logic        read_clk;
   logic [63:0] macro_dout;
   logic [63:0] dout_q;
 
@@ -53,8 +55,20 @@ module sram_256x64 (
 
   // Read data is in dout two cycles after the cycle that presents addr
   // with men and ren (or the BIST equivalents). The macro output holds
-  // between reads, so these flops need no enable and no reset.
+  // between reads, so the read register needs no reset and clocks only
+  // in the cycle after a read.
   always_ff @(posedge clk) begin
+    read_q <= (men & ren) | (bist_men & bist_ren);
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     dout_q <= macro_dout;
   end
 

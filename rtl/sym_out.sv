@@ -6,6 +6,7 @@ module sym_out (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       clear,
+  input  logic       clear_first,
   input  logic       scan_en,
   input  logic       sym_clk_in,
   input  logic       sym_rst_n,
@@ -49,7 +50,7 @@ module sym_out (
   // held symbol
   clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (out_strobe | clear),
+    .enable      (out_strobe | clear_first),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );

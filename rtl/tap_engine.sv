@@ -8,6 +8,7 @@ module tap_engine
   input  logic         clk,
   input  logic         rst_n,
   input  logic         clear,
+  input  logic         clear_first,
   input  logic         scan_en,
   input  logic         bnd_valid,
   input  logic [39:0]  bnd_data,
@@ -138,21 +139,6 @@ module tap_engine
       end
     end
   end
-
-  // The clear holds the phase at 0, so exec stays 1 while it lasts. The
-  // gated registers take the clear on its first cycle and then stop.
-  logic clear_q;
-  logic clear_first;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clear_q <= 1'b0;
-    end else begin
-      clear_q <= clear;
-    end
-  end
-
-  assign clear_first = clear && !clear_q;
 
   // ================================================================
   // Symbol flags, stable from the take to the next take
@@ -495,15 +481,40 @@ module tap_engine
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The lane sums are final in the cycle after the take's product, and
+  // the slicer reads the total four cycles after the take.
+  logic group_clk;
+  logic total_clk;
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (stage_q[1]),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (stage_q[2]),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_a_q <= '0;
       group_b_q <= '0;
-      total_q   <= '0;
     end else begin
       group_a_q <= group_a;
       group_b_q <= group_b;
-      total_q   <= group_a_q + group_b_q;
+    end
+  end
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_q <= '0;
+    end else begin
+      total_q <= group_a_q + group_b_q;
     end
   end
 

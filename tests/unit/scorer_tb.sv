@@ -27,6 +27,20 @@ module scorer_tb;
 
   logic             rst_n;
   logic             clear;
+
+  // the core's first cycle of the datapath clear
+  logic clear_q;
+  logic clear_first;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= clear;
+    end
+  end
+
+  assign clear_first = clear && !clear_q;
   logic             bnd_take;
   logic             bnd_valid;
   logic [39:0]      bnd_data;
@@ -62,6 +76,7 @@ module scorer_tb;
     .clk              (clk),
     .rst_n            (rst_n),
     .clear            (clear),
+    .clear_first      (clear_first),
     .scan_en          (1'b0),
     .bnd_take         (bnd_take),
     .bnd_valid        (bnd_valid),

@@ -13,6 +13,21 @@ module sym_out_tb;
   logic       rst_n;
   logic       sym_rst_n;
   logic       clear = 1'b0;
+
+  // the core's first cycle of the datapath clear
+  logic clear_q;
+  logic clear_first;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= clear;
+    end
+  end
+
+  assign clear_first = clear && !clear_q;
+
   logic       divider_q;
   logic       sym_clk;
   logic       out_strobe = 1'b0;
@@ -52,22 +67,23 @@ module sym_out_tb;
   );
 
   sym_out u_dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear      (clear),
-    .scan_en    (1'b0),
-    .sym_clk_in (sym_clk),
-    .sym_rst_n  (sym_rst_n),
-    .divider_q  (divider_q),
-    .out_strobe (out_strobe),
-    .out_soft   (out_soft),
-    .out_valid  (out_valid),
-    .out_seg    (out_seg),
-    .out_field  (out_field),
-    .sym_data   (sym_data),
-    .sym_valid  (sym_valid),
-    .sym_seg    (sym_seg),
-    .sym_field  (sym_field)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (clear),
+    .clear_first (clear_first),
+    .scan_en     (1'b0),
+    .sym_clk_in  (sym_clk),
+    .sym_rst_n   (sym_rst_n),
+    .divider_q   (divider_q),
+    .out_strobe  (out_strobe),
+    .out_soft    (out_soft),
+    .out_valid   (out_valid),
+    .out_seg     (out_seg),
+    .out_field   (out_field),
+    .sym_data    (sym_data),
+    .sym_valid   (sym_valid),
+    .sym_seg     (sym_seg),
+    .sym_field   (sym_field)
   );
 
   task automatic check(input bit ok, input string what);

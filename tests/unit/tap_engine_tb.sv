@@ -18,6 +18,19 @@ module tap_engine_tb;
   logic clk = 1'b0;
   logic rst_n;
   logic clear;
+  logic clear_q;
+  logic clear_first;
+
+  // the core's first cycle of the datapath clear
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= clear;
+    end
+  end
+
+  assign clear_first = clear && !clear_q;
 
   always #(PERIOD / 2.0) clk = ~clk;
 
@@ -67,6 +80,7 @@ module tap_engine_tb;
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (clear),
+    .clear_first  (clear_first),
     .scan_en      (1'b0),
     .bnd_valid    (bnd_valid),
     .bnd_data     (bnd_data),
