@@ -166,3 +166,49 @@ table.
      - moderate
      - The store rule of release 1.0 stays. The interface tells a host that must keep the held set to force the active antenna while it holds (interface 2.3).
      - ``hold`` run: held with the active antenna forced through a burst of errors; held without force, swapped away and back, and the stored set that the rule selects is loaded
+
+4 Release 2.0
+=============
+
+The plan for release 2.0 was reviewed against release 1.1's documents, RTL
+and sign-off power report before the RTL was changed. Its findings are listed
+in the following table.
+
+.. list-table:: Release 2.0
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The workload target (56.4 mW from 66.3 mW) rested on the BIST window's 4.9 uW per ring flop. At that rate taps that stay still recover at most 9.0 mW, and the workload window stays at about 57.6 mW.
+     - serious
+     - Release 1.1's workload window was measured per instance. The 2,080 ring flops draw 15.5 mW there (7.4 uW each), because their data shift as well as their clock. Stationary taps then give about 52 mW, and the target stands (specification 12).
+     - Power breakdown of both windows of release 1.1 before any change (run record r19), and the sign-off's power check in both windows on the release build
+   * - P2
+     - While the clear is held (BIST, ``eq_srst``) it forces the phase to 0, so ``exec`` is 1 in every cycle. The delta registers, gated by ``exec``, and the product registers, which have no gate, clock through the whole wait and draw about 2.1 mW.
+     - moderate
+     - A lane's working cycles are ``exec`` with the clear low, and the products get a gate of their own (specification 9.5).
+     - BIST window's power by register group, and the ``bist`` run on the final netlist
+   * - P3
+     - The plan's rule "with ``adapt_hold`` at 1 or ``update_en`` at 0 no tap gate opens" would block every swap load, since loads fall in the swap window where ``update_en`` is 0. With the hold at 1, an ``eq_srst`` would keep the held taps instead of returning them to the default set.
+     - serious
+     - A word's gate opens in its LMS cycle when the symbol updates, in its load cycle and in the first cycle of the clear. The hold acts through ``update_en`` alone (specification 4.5, 4.8).
+     - ``switch``, ``hold`` and ``resets`` runs on the RTL and the final netlist, and unit test ``tap_file_tb`` (loads, clears and held updates, cycle by cycle)
+   * - P4
+     - Overlapping the store of word ``k`` with the load of word ``k`` on the single-port bank SRAMs would move the store's end from count 9 to count 19 or later. An ``eq_srst`` at count 12 would then leave the outgoing working flag at 0, where release 1.1 left it at 1.
+     - moderate
+     - Release 1.1's order and counts are kept. The store reads word ``k`` at count ``k`` and the load writes it at count ``12 + k``, so a swap takes 22 cycles (specification 5.3, 5.5).
+     - ``resets`` run (``eq_srst`` in mid-traffic) unchanged from release 1.1, and unit test ``bank_ctrl_tb`` (swap counts, clear at count 12)
+   * - P5
+     - "Every target of release 1.1 holds" includes the comparison of the frozen layers with release 1.0 and the count of changed masks, which a fresh layout fails by design.
+     - minor
+     - Release 2.0 leaves out the frozen comparison and the mask count and says so, since every mask is new (specification 14.3).
+     - Sign-off configuration of the release run, which holds no frozen table
+
+The review did not check the setup of the gate enables through the phase
+decode at the slow corner, nor the lengths of the scan chains. The sign-off's
+timing check covers the gate enables' setup at the slow corner.

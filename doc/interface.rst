@@ -9,7 +9,8 @@ Korcula-DFE interface
 
 This document gives what is seen at the ports and in the ring registers of
 ``korcula_chip``, fully enough to verify the chip from them. The function
-behind it is in the specification.
+behind it is in the specification. Releases 1.1 and 2.0 are the same at the
+ports and in the ring, so everything below holds for both.
 
 1 Ports
 =======

@@ -258,8 +258,9 @@ the outgoing antenna reaches the incoming antenna's taps. ``mu_ff`` and
 
 The ring field ``adapt_hold`` stops every update while it is 1. The engine
 samples it at the take of each symbol's bundle, where the update enable of
-the symbol is decided, so each symbol updates all of its taps or none. Swaps
-and the default load do not pass the update enable and go on under the hold.
+the symbol is decided, so each symbol updates all of its taps or none. The
+hold acts through the update enable alone. Swap loads, the default load and
+the datapath clear do not depend on it and go on under the hold.
 
 4.6 Hold-off after realignment and reset
 ----------------------------------------
@@ -295,16 +296,30 @@ passed its PN63 check, had no symbol in the hold-off, and
 4.8 Schedule
 ------------
 
-Each lane takes one tap per cycle, oldest first, and writes that tap's update
-in the same symbol, so every tap is read and updated once per symbol. Feedforward
-lane ``l`` (0 to 2) holds taps ``10l`` to ``10l + 9`` and feedback lane ``m``
-holds taps ``10m + 1`` to ``10m + 10``. Feedforward tap 0 and feedback tap 1
-come in cycle 9. The engine starts cycle 0 of a symbol as soon as the previous
-symbol's cycle 9 is done, runs cycles 0 to 8 from the history, and waits in
-cycle 9 until the bundle of the symbol is in the core. The 3 + ``FB_LANES``
-lane sums are added in a two-stage carry-save tree and sliced in a third
-stage, and the decision enters the decision history before feedback tap 1 of
-the next symbol needs it. The recursion (decision, tap-1 product, tree,
+Each lane holds its ten taps in a tap file of ten 16-bit words. In cycle
+``c`` (0 to 9) of a symbol every lane reads word ``c`` through a 10:1
+multiplexer, and when the symbol updates (4.5) the word's update is written at
+the edge that ends the cycle. Every tap is therefore read and updated once per
+symbol, oldest first, and the cycle's product uses the tap as it stood before
+the update. Feedforward lane ``l`` (0 to 2) holds taps ``10l`` to ``10l + 9``,
+with tap ``10l + 9 - w`` in word ``w``. Feedback lane ``m`` holds taps
+``10m + 1`` to ``10m + 10``, with tap ``10m + 10 - w`` in word ``w``.
+Feedforward tap 0 (word 9 of lane 0) and feedback tap 1 therefore come in
+cycle 9.
+
+A word is written with its reset value in the first cycle of the datapath
+clear, with the swap data in its own cycle of a load (5.3), and with the
+saturated update otherwise. The reset value is 16384 for word 9 of lane 0 and
+0 for every other word. Each word has its own clock gate, which opens only in
+these cycles (9.5). A load and an update never fall in the same cycle, because
+updates stop in the bank window.
+
+The engine starts cycle 0 of a symbol as soon as the previous symbol's cycle 9
+is done, runs cycles 0 to 8 from the history, and waits in cycle 9 until the
+bundle of the symbol is in the core. The 3 + ``FB_LANES`` lane sums are added
+in a two-stage carry-save tree and sliced in a third stage, and the decision
+enters the decision history before feedback tap 1 of the next symbol needs
+it. The recursion (decision, tap-1 product, tree,
 slicer) has six cycles. Every other path is one registered cycle.
 
 5 Tap sets and bank windows
@@ -317,7 +332,8 @@ Each antenna has a working set and a fallback set, eight sets in all. Each of
 the four bank SRAMs (256 x 64) holds a quarter of every set, four taps to a
 word. Every lane owns one 16-bit slot, lane ``l`` (the three feedforward lanes
 first) in slot ``l mod 4`` of bank ``l div 4``, so a set takes 10 words in each
-macro and the 16 slots hold up to 13 lanes. A valid
+macro and the 16 slots hold up to 13 lanes. Word ``k`` of a set holds word
+``k`` of every lane's tap file (4.8). A valid
 flag in flops belongs to each set. All eight are cleared by ``rst_n`` and by
 every BIST run. The layout of taps in words is internal and not visible at the
 ports.
@@ -360,6 +376,15 @@ completes, sets it only if ``err_avg <= bad_thr``. A working
 set that diverged is therefore not loaded again while a good fallback exists.
 ``err_acc`` is set to 16320 at every swap and the dwell count restarts.
 
+A swap takes 22 cycles, counted from 0 at the start of the bank operation. At
+count ``k`` (0 to 9) the store reads word ``k`` of every lane's tap file and
+writes it to word ``k`` of the outgoing set in all four banks, and the store
+completes at count 9. The load reads words 0 to 9 of the incoming set at
+counts 10 to 19 and, after the two cycles of read latency, writes word ``k``
+of every lane at count ``12 + k``, so the last word is written at count 21.
+The default set is written at the same counts from constants. A refresh is the
+store alone and ends at count 9.
+
 5.4 Refresh
 -----------
 
@@ -374,8 +399,10 @@ then active.
 
 An equalizer reset or a BIST start during a store ends the operation. The flag
 of the set being written then stays clear, so a cut-short set is never loaded.
-After the reset the active antenna is 0 and the tap file holds the default
-set.
+A reset from count 10 on falls in the load, after the store has completed, and
+leaves the stored set and its flag as the store left them. After the reset the
+active antenna is 0 and the tap file holds the default set, which the clear
+writes into every word in its first cycle.
 
 6 Scorer
 ========
@@ -581,8 +608,10 @@ and the output registers). ``rst_n`` asserts asynchronously and releases
 through a ``reset_sync`` in each domain. The soft resets and the reset of the
 held copies are asserted and released synchronously to the core clock, so
 that no register of a running unit, and no SRAM input, changes except at a
-clock edge. In test mode the reset synchronizers are bypassed, so that
-``rst_n`` and ``ring_rst_n`` act directly. Section 3 of the interface
+clock edge. In the core, ``eq_srst`` and a BIST run act through one
+synchronous signal, the datapath clear, which is high while either lasts. In
+test mode the reset synchronizers are bypassed, so that ``rst_n`` and
+``ring_rst_n`` act directly. Section 3 of the interface
 specification lists what each reset does at the ports.
 
 9.4 Modes
@@ -592,18 +621,118 @@ The modes are ``func``, ``mbist`` (functional clocks, BIST enable register at
 1), ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) and ``capture``
 (``test_mode`` = 1, ``scan_en`` free). Four balanced scan chains take their
 inputs on ``smp_data[3:0]`` and give their outputs on ``sym_data[3:0]``. Every
-register of release 1.0 is scanned, and every clock gate is an integrated gate
-whose test enable is ``scan_en``. The three registers of the adaptation hold
-are spare flops outside the chains (section 13). The negative-edge flops of the sample domain come first
-in their chain.
+register is scanned, the three registers of the adaptation hold included, and
+every clock gate is an integrated gate whose test enable is ``scan_en``. The
+negative-edge flops of the sample domain come first in their chain.
+
+9.5 Clock gates
+---------------
+
+Registers that hold their data for most cycles are clocked through clock
+gates, 220 in all. The datapath clear holds the symbol phase at 0, so the
+engine's execute signal ``exec`` stays 1 while the clear lasts. The lanes
+therefore work only in cycles with ``exec`` high and the clear low (``work``).
+The core forms the first cycle of the clear once (``clear_first``), and every
+gate that takes the clear opens in that cycle only. While BIST runs or
+``eq_srst`` is held, the gated registers of the datapath are therefore cleared
+once and their clocks then stop. The gated register groups are listed in the
+following table, with the number of gates, the enable and the cycles in which
+it opens.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 28 7 30 35
+
+   * - Registers
+     - Gates
+     - Enable
+     - Opens
+   * - Lane tap words (4.8)
+     - 130
+     - ``word_enable[w]``
+     - the word's LMS cycle when the symbol updates (``exec``, ``update_en`` and phase ``w``), its load cycle (``swap_load`` and ``swap_word`` = ``w``), the first cycle of the clear
+   * - Lane products and deltas
+     - 26
+     - ``work``
+     - the lane's working cycles, ``exec`` and not clear
+   * - Lane sums
+     - 13
+     - ``acc_step``
+     - the cycle after each working cycle
+   * - Adder tree, first and second stage
+     - 2
+     - ``stage_q[1]``, ``stage_q[2]``
+     - the second and third cycle after a take, when the lane sums and then the group sums are final
+   * - Feedforward histories, decision history
+     - 2
+     - ``take | clear_first``
+     - a bundle's take, the first cycle of the clear
+   * - Bank operation of ``bank_ctrl``
+     - 1
+     - ``start``
+     - the start of a bank operation
+   * - Scorer bundle register
+     - 1
+     - ``bnd_take``
+     - every bundle taken
+   * - Capture word address, ring position, two packing registers
+     - 4
+     - ``take_q | slot_q``, ``ring_write_q``, ``record_q`` with packing phase 0 or 1
+     - a take or a full word, a write to the ring of samples ahead, a recorded sample in its packing phase
+   * - Correlator walk, lag sums, estimates, ``q``
+     - 4
+     - ``issue_q | start``, ``valid_q[1]``, ``sum_valid_q | start``, ``apply | clear_first``
+     - a read or the start, a correlation term, a finished lag sum or the start, applied results or the first cycle of the clear
+   * - Field-sync PN generator, correlation sum, segment count
+     - 3
+     - ``take_q`` in a seed or window, ``take_q`` in a window, ``boundary | at_detect``
+     - a take that seeds or steps a PN sequence, a take inside a correlation window, a segment boundary or a detection
+   * - Selection sync sums, four ``segavg``, score scan, decision
+     - 7
+     - ``sync_window``, the antenna's step or ``clear_first``, ``run_q & scan_q``, ``segment_end | clear_first``
+     - a take of symbols 0 to 3, the antenna's update step or the first cycle of the clear, the scan at a decision, a segment end or the first cycle of the clear
+   * - Held and presented output symbol
+     - 2
+     - ``out_strobe | clear_first``, ``divider_q``
+     - a new symbol or the first cycle of the clear, every second core cycle, where ``sym_clk`` falls
+   * - Ring control and status registers (``ring_clk``)
+     - 2
+     - ``write``, ``status_done``
+     - a frame write, the acknowledge of a status snapshot
+   * - Core copies of the control fields, held status
+     - 2
+     - ``control_update | ~cfg_rst_n``, ``status_update``
+     - a control update or its reset, a snapshot request
+   * - Sample FIFO entries (``smp_clk``)
+     - 4
+     - ``wr_push`` and write pointer = ``k``
+     - a push into entry ``k``
+   * - BIST sequencer and collars
+     - 1
+     - ``busy_q | accept``
+     - a BIST run and its start
+   * - SRAM macro clocks
+     - 8
+     - ``men | bist_men``
+     - a functional or BIST access
+   * - SRAM read registers
+     - 8
+     - ``read_q``
+     - the cycle after a functional or BIST read, when the macro's output changes
+
+The other registers are clocked every cycle of their clock. They are small
+groups, such as the symbol phase, the stage marks and registers loaded under
+an enable.
 
 10 Memories
 ===========
 
 Eight kit SRAMs are used, each behind its wrapper. Every read is registered in
 flops placed at the macro's pin edge, because the access time at the slow
-corner is 5.2 ns (256 x 64) and 6.4 ns (512 x 32). ``A_DLY`` is tied to 1.
-``A_CLK`` and ``A_BIST_CLK`` take the macro's gated core clock.
+corner is 5.2 ns (256 x 64) and 6.4 ns (512 x 32). The read registers are
+clocked only in the cycle after a read, because the macro's output holds
+between reads. ``A_DLY`` is tied to 1. ``A_CLK`` and ``A_BIST_CLK`` take the
+macro's gated core clock.
 
 .. list-table:: Memories
    :header-rows: 1
@@ -665,16 +794,20 @@ those pins running horizontally, so vertical TopMetal1 straps over them reach
 the pins through stacked vias. The grid stops at the kept corner. Signals route
 on Metal1 to Metal5.
 
+Power is measured at the typical corner in two windows of the testbench, the
+peak workload's (from its first to its last bank swap) and a BIST run's memory
+test. The peak workload streams high-activity samples on all four antennas
+with every tap adapting, a swap at every segment boundary (``rotate``) and a
+field-sync capture. Release 2.0 must draw at most 56.4 mW in each of the two
+windows, which is 15% below release 1.1's 66.3 mW in the peak workload's
+window.
+
 The static drop limit is 1.6% of 1.2 V (19 mV) at the peak workload's power,
-which is 2% at 1.25 times that power. The peak workload streams high-activity
-samples on all four antennas with every tap adapting, a swap at every segment
-boundary (``rotate``) and a field-sync capture. The drop is checked in two
-windows of the testbench, the peak workload's (from its first to its last bank
-swap) and a BIST run's memory test, and judged at the one that draws more,
-which is BIST's. Decap fills at least 60% of the row area left open after
-placement and is placed before detailed routing. Spare-cell groups hold 1.5%
-of the instances on a grid of at most 280 um pitch, so that no instance is
-more than 200 um from a group.
+which is 2% at 1.25 times that power. The drop is checked in both windows and
+judged at the one that draws more. Decap fills at least 60% of the row area
+left open after placement and is placed before detailed routing. Spare-cell
+groups hold 1.5% of the instances on a grid of at most 280 um pitch, so that
+no instance is more than 200 um from a group.
 
 13 Release 1.1
 ==============
@@ -740,6 +873,10 @@ instances, no instance more than 149 um from a group with free spares.
      - ``dfrbpq_1``, two ``inv_2``, ``nand2_2``, ``o21ai_1``, ``nor2_2``
      - the per-symbol sample and its gate into the update enable
 
+In release 2.0 the hold is ordinary synthesized logic and takes no spare
+cells, and the spare-cell groups are placed anew under the rule of section 12
+(section 14).
+
 13.3 Test
 ---------
 
@@ -753,3 +890,54 @@ at 0 and keep the update path of release 1.0 testable. The stuck-at faults of
 the three flops, of the read-back mux and of the gate into the update enable
 are not covered by scan patterns. The functional testbench covers them
 (``+test=hold``).
+
+In release 2.0 the three registers are scanned like every other register
+(9.4), so the scan patterns cover the hold as well.
+
+14 Release 2.0
+==============
+
+Release 2.0 is release 1.1 at lower power, built from changed RTL as a fresh
+layout. Release 1.1's sign-off power report showed that most of the flops
+were clocked while their data held. In the BIST window (71.2 mW) about 5,000
+of the 6,643 flops were clocked in every cycle while the datapath waited. Each
+lane's ten taps were a ring of 160 flops that rotated in every executing
+cycle, the ring and history gates opened on the level of the datapath clear,
+and the lane products had no gate. In the peak workload's window (66.3 mW)
+the 2,080 flops of the lanes' rings alone drew 15.5 mW.
+
+14.1 Changes
+------------
+
+The RTL changes are these:
+
+* Each lane's taps are a tap file of ten words with a clock gate per word, so
+  a tap is clocked only when it is updated, loaded or cleared (4.8).
+* The store reads and the load writes the tap-file words in place, at release
+  1.1's counts of 22 cycles a swap (5.3).
+* A lane's product, delta and sum registers are clocked only in its working
+  cycles, and the products have their own gate (9.5).
+* The history gates open on a take and in the first cycle of the datapath
+  clear, so the engine's gated clocks stop while BIST runs or ``eq_srst`` is
+  held.
+* The three registers of the adaptation hold are synthesized with the rest of
+  the logic and are on the scan chains, and the spare-cell groups are placed
+  anew (13.2, 13.3).
+
+14.2 What is kept
+-----------------
+
+The function, ports, ring frame, package, die of 2,410 um, core of 1,650 um,
+pad ring, pad map, memories, clocks and modes are those of release 1.1. The
+schedule, the arithmetic, the pin-to-pin latency of 14 to 22 cycles and the
+10 cycles per symbol are unchanged, and the bank words keep their layout.
+Every result at the ports must equal release 1.1's, so release 1.1's
+testbench applies to release 2.0 unchanged.
+
+14.3 Masks and hand-off views
+-----------------------------
+
+Every mask of release 2.0 is new. The comparison of the frozen layers with
+release 1.0 and the count of changed masks, by which release 1.1 was checked,
+therefore do not apply. The hand-off LEF and the pad map are byte for byte
+those of release 1.1.
