@@ -262,7 +262,9 @@ while {$stages < 6} {
 }
 
 # early leaves
-for {set round 0} {$round < 3} {incr round} {
+# A leaf buffer adds about 0.1 ns, so a leaf 80 ps early gets one more,
+# and rounds go on until no leaf is that early.
+for {set round 0} {$round < 6} {incr round} {
   set latest [tcl::mathfunc::max {*}[lmap inst $samples { sample_insertion $inst }]]
   set leaves {}
   foreach inst $samples {
@@ -275,7 +277,7 @@ for {set round 0} {$round < 3} {incr round} {
   set added 0
   dict for {name leaf} $leaves {
     lassign $leaf net delay
-    if {$latest - $delay < 0.1} continue
+    if {$latest - $delay < 0.08} continue
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     buffer_loads $net $loads sg13g2_buf_2 smp_leaf_delay_${round}_$added
     incr added
