@@ -98,16 +98,16 @@ The table sets their changed area beside the first build's.
      - 1.8
    * - Via1
      - 2.7
-     - 1.8
+     - 1.7
    * - Metal2
      - 3,832.9
-     - 1.7
+     - 2,300.8
    * - Via2
      - 7.9
-     - 2,300.8
+     - 4.1
    * - Metal3
      - 2,649.7
-     - 4.1
+     - 1,688.5
    * - Via3
      - 0.6
      - unchanged
