@@ -118,8 +118,16 @@ $(FLOW_DIR)/%.detail.png: $(FLOW_DIR)/%.def flow/korcula_routed_picture.tcl flow
 	  $(OPENROAD_RUN) flow/korcula_routed_picture.tcl > $(FLOW_DIR)/$*.detail.png.log 2>&1
 	convert $(FLOW_DIR)/$*.detail.full.png +dither -colors 32 -define png:compression-level=9 $@
 
-pictures: $(FLOW_DIR)/1_floorplan.png $(FLOW_DIR)/4_place.png $(FLOW_DIR)/10_eco.routed.png \
-          $(FLOW_DIR)/10_eco.detail.png
+# The global-route congestion of a placed stage, routed again by the
+# open tool's global router with the flow's layers and adjustments.
+$(FLOW_DIR)/%.congestion.png: $(FLOW_DIR)/%.def flow/korcula_congestion_picture.tcl flow/korcula_setup.tcl flow/korcula_views.tcl
+	KORCULA_DEF=$< KORCULA_PNG=$(FLOW_DIR)/$*.congestion.full.png \
+	  $(OPENROAD_RUN) flow/korcula_congestion_picture.tcl > $(FLOW_DIR)/$*.congestion.png.log 2>&1
+	@grep -E 'GRT-0018|Total ' $(FLOW_DIR)/$*.congestion.png.log
+	convert $(FLOW_DIR)/$*.congestion.full.png +dither -colors 32 -define png:compression-level=9 $@
+
+pictures: $(FLOW_DIR)/1_floorplan.png $(FLOW_DIR)/4_place.png $(FLOW_DIR)/8_groute.congestion.png \
+          $(FLOW_DIR)/10_eco.routed.png $(FLOW_DIR)/10_eco.detail.png
 
 # ------------------------------------------------------------------ checks
 CHECK_FLOORPLAN = KORCULA_DEF=$(1) $(OPENROAD_RUN) scripts/check_floorplan.tcl
@@ -361,7 +369,8 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
 .PHONY: finish gds handoff layout-checks layout-checks-fail scan-shift-final equiv-final reset-check-final \
         check-decap check-decap-fails check-spares check-spares-fails \
-        check-utilization check-utilization-fails check-port-clocks check-port-clocks-fails
+        check-utilization check-utilization-fails check-port-clocks check-port-clocks-fails \
+        check-gate-enables check-gate-enables-fails
 
 # ------------------------------------------------------------------ finishing stage
 $(FLOW_DIR)/final.stamp: $(FINISH_IN:.odb=.def) flow/korcula_finish.tcl $(FLOW_COMMON) FORCE
@@ -606,6 +615,22 @@ check-port-clocks-fails: $(CHECK_DEF)
 	  echo "check_port_clocks passed a sample register clocked late"; exit 1; fi
 	@grep -E '^FAIL samples +clock spread' $(CHECK_WORK)/check_late_sample_clock.log
 
+# Setup of every clock gate's enable at the slow corner, from the
+# hand-off SPEF. The check must fail with the core clock at 4 ns.
+GATE_ENABLES = KORCULA_SPEF=$(PORT_CLOCK_SPEF_slow) $(call RUN_CHECK,gate_enables,$(1))
+
+check-gate-enables: $(CHECK_DEF)
+	@mkdir -p $(CHECK_WORK)
+	@test -s $(PORT_CLOCK_SPEF_slow) || { echo "no parasitics in $(PORT_CLOCK_SPEF_slow): run make handoff"; exit 1; }
+	$(call GATE_ENABLES,$<) > $(CHECK_WORK)/check_gate_enables.log 2>&1 || { tail -8 $(CHECK_WORK)/check_gate_enables.log; exit 1; }
+	@grep -A3 '^group' $(CHECK_WORK)/check_gate_enables.log
+
+check-gate-enables-fails: $(CHECK_DEF)
+	@mkdir -p $(CHECK_WORK)
+	@if KORCULA_PERIOD_NS=4.0 $(call GATE_ENABLES,$<) > $(CHECK_WORK)/check_bad_gate_enables.log 2>&1; then \
+	  echo "check_gate_enables passed a 4 ns core clock"; exit 1; fi
+	@grep -E '^FAIL words +enable setup slack -' $(CHECK_WORK)/check_bad_gate_enables.log
+
 # Scan shift through every chain of the final layout's netlist, in a
 # folder of its own beside the stitched netlist's run.
 FINAL_SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
@@ -621,10 +646,10 @@ equiv-final: $(CHECK_DEF)
 reset-check-final: $(CHECK_DEF)
 	$(MAKE) --no-print-directory reset-check-netlist VERIF_DIR=build/verif_final LAST_DEF=$<
 
-layout-checks: check-decap check-spares check-utilization check-port-clocks scan-shift-final equiv-final \
-               reset-check-final
+layout-checks: check-decap check-spares check-utilization check-port-clocks check-gate-enables scan-shift-final \
+               equiv-final reset-check-final
 layout-checks-fail: check-decap-fails check-spares-fails check-utilization-fails check-port-clocks-fails \
-                    handoff-unchanged-fails
+                    check-gate-enables-fails handoff-unchanged-fails
 
 # ------------------------------------------------------------------ sign-off
 # The whole chain from the RTL: layout, GDS, hand-off views, the
@@ -639,12 +664,15 @@ signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/synth.v
 	$(SIGNOFF) run signoff/korcula.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 # The BIST window's power and drop on the same layout, beside the
-# sign-off's own in the workload's peak window, which draws more.
+# sign-off's own in the workload's peak window, which draws more. The
+# goals need the bench's and the placement's figures too, so those
+# checks run with them.
 POWER_BIST_DIR ?= build/signoff_power_bist
 
 .PHONY: power-bist
 power-bist: $(FLOW_DIR)/final.def
-	$(SIGNOFF) run signoff/korcula.toml -D power_run=bist --only power,ir,goals --out $(POWER_BIST_DIR) -j $(THREADS)
+	$(SIGNOFF) run signoff/korcula.toml -D power_run=bist --only bench,placement,power,ir,goals \
+	  --out $(POWER_BIST_DIR) -j $(THREADS)
 
 # ------------------------------------------------------------------ power breakdown
 # Each window's power by cell class and register group, from the
