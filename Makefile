@@ -119,12 +119,13 @@ $(FLOW_DIR)/%.detail.png: $(FLOW_DIR)/%.def flow/korcula_routed_picture.tcl flow
 	convert $(FLOW_DIR)/$*.detail.full.png +dither -colors 32 -define png:compression-level=9 $@
 
 # The global-route congestion of a placed stage, routed again by the
-# open tool's global router with the flow's layers and adjustments.
+# open tool's global router with the flow's layers and adjustments, in
+# 16 colours.
 $(FLOW_DIR)/%.congestion.png: $(FLOW_DIR)/%.def flow/korcula_congestion_picture.tcl flow/korcula_setup.tcl flow/korcula_views.tcl
 	KORCULA_DEF=$< KORCULA_PNG=$(FLOW_DIR)/$*.congestion.full.png \
 	  $(OPENROAD_RUN) flow/korcula_congestion_picture.tcl > $(FLOW_DIR)/$*.congestion.png.log 2>&1
 	@grep -E 'GRT-0018|Total ' $(FLOW_DIR)/$*.congestion.png.log
-	convert $(FLOW_DIR)/$*.congestion.full.png +dither -colors 32 -define png:compression-level=9 $@
+	convert $(FLOW_DIR)/$*.congestion.full.png +dither -colors 16 -define png:compression-level=9 $@
 
 pictures: $(FLOW_DIR)/1_floorplan.png $(FLOW_DIR)/4_place.png $(FLOW_DIR)/8_groute.congestion.png \
           $(FLOW_DIR)/10_eco.routed.png $(FLOW_DIR)/10_eco.detail.png

@@ -252,11 +252,11 @@ fall. Memory BIST is started through the ring (``bist_start``), runs at
 speed on all eight SRAMs, and reports ``bist_done`` and one fail bit per
 macro.
 
-The three registers of the adaptation hold, added in release 1.1, are spare
-flops on no chain. Patterns should apply ``rst_n`` and ``ring_rst_n``, which
-reach them directly in test mode, before capture, so that they start at 0.
-Their own faults are left to the functional test (specification, section
-13.3).
+The three registers of the adaptation hold, added in release 1.1, are on
+the chains from release 2.0. In release 1.1 they are spare flops on no
+chain, so patterns for release 1.1 should apply ``rst_n`` and
+``ring_rst_n``, which reach them directly in test mode, before capture,
+so that they start at 0 (specification, section 13.3).
 
 7 Limitations
 =============
@@ -273,12 +273,12 @@ Release 1.1 adds the adaptation hold (interface, section 2.3) to release 1.0
 as a metal-only change on release 1.0's spare cells. Hosts written for
 release 1.0 must write frame bit 7 as 0. The base layers, the placement of
 every instance, the pins and the pad ring are those of release 1.0, and the
-LEF and pad map are byte for byte release 1.0's (``make handoff-unchanged``).
+LEF and pad map are byte for byte release 1.0's.
 The Liberty views, SPEF, netlists and SDC are written again from release
 1.1's layout.
 
 The masks that differ from release 1.0 are listed below, found by comparing
-the two GDS files layer by layer (``make compare-gds``). Every other mask,
+the two GDS files layer by layer at release 1.1's commit. Every other mask,
 from the wells to TopMetal2, Via3 and Metal4 included, is release 1.0's,
 and so is the diffusion and poly fill. Metal fill is redone only in windows
 around the changed metal, which keeps release 1.0's metal fill everywhere
@@ -315,3 +315,40 @@ kept, so the net ends in a dead branch of about 24 um on Metal2 to
 Metal4, cut back on Metal2 to a 1 um stub beside the spare flop. The
 net's extracted wire capacitance is 5.4 fF, against 6.0 fF in release
 1.0, and the sign-off's timing includes it.
+
+9 Release 2.0
+=============
+
+Release 2.0 is the chip of release 1.1 at lower power, built from changed
+RTL as a fresh layout. Its function, ports, ring frame, package, die,
+pad ring and pad map are release 1.1's, and hosts see no difference. The
+hand-off LEF and the pad map are byte for byte release 1.1's
+(``make handoff-unchanged``), so the package and the board stay.
+
+Every mask is new. The placement, the routing and the fill differ from
+release 1.1's throughout, so mask assembly takes the whole GDS of release
+2.0 and no layer of release 1.1. The Liberty views, SPEF, netlists, SDC
+and the spare-cell map are written again from release 2.0's layout. The
+spare cells are placed anew in 64 groups of 11 cells. The adaptation hold
+is ordinary logic on the scan chains and takes no spare cell.
+
+The power at the typical corner is given below for both windows of the
+testbench, beside release 1.1's. The drop is judged at the workload's
+window, which now draws more.
+
+.. list-table:: Power and static drop, typical corner
+   :header-rows: 1
+
+   * - Window
+     - Release 1.1
+     - Release 2.0
+     - Drop of release 2.0, VDD and VSS
+   * - Peak workload
+     - 66.3 mW
+     - 53.2 mW
+     - 0.47 %, 0.29 %
+   * - BIST
+     - 71.2 mW
+     - 42.2 mW
+     - 0.48 %, 0.27 %
+

@@ -325,4 +325,60 @@ from the simulated activity, so no rate in this record is inferred.
 7 Release 2.0
 =============
 
-This section is filled in when release 2.0 is measured.
+Release 2.0's routed layout (run r20, commit 05c6af4) was split in the
+same way, with the workload's window from the whole sign-off and the
+BIST window from ``make power-bist``, by ``make power-breakdown``. The
+table sets both releases side by side, by class.
+
+.. table:: Power by class, release 1.1 and release 2.0, mW
+
+   =========================================  ========  ========  ============  ============
+   Class                                      1.1 BIST  2.0 BIST  1.1 workload  2.0 workload
+   =========================================  ========  ========  ============  ============
+   Flip-flops and latches                     25.563    3.776     27.570        15.772
+   Clock buffers and inverters behind a gate  8.111     0.832     5.298         2.698
+   Clock buffers and inverters, free-running  3.782     3.730     3.782         3.730
+   Clock gates                                0.252     0.429     0.273         0.654
+   Clock multiplexers                         0.003     0.005     0.003         0.005
+   SRAM macros                                25.114    25.114    9.273         9.276
+   Pads and bond pads                         7.327     7.322     11.126        11.121
+   Combinational logic                        0.982     0.991     8.920         9.886
+   Fillers, decaps, antenna diodes, ties      0.043     0.042     0.043         0.042
+   All instances                              71.177    42.241    66.289        53.183
+   =========================================  ========  ========  ============  ============
+
+The clock tree of release 2.0 has 220 gates, 2,424 buffers and
+inverters in gated branches and 821 in free-running ones, against 80,
+1,353 and 592 in release 1.1, because every tap-word gate is a root of
+its own leaf buffers. The gated branches draw 0.83 mW in the BIST window
+and 2.70 mW in the workload's, and the free-running ones 3.73 mW in
+both. The groups that changed most are listed below.
+
+.. table:: Register groups of the tap engine and the SRAM wrappers, mW
+
+   =========================================  ========  ========  ============  ============
+   Group (release 2.0 name)                   1.1 BIST  2.0 BIST  1.1 workload  2.0 workload
+   =========================================  ========  ========  ============  ============
+   Feedback lanes' taps (``u_taps.words_q``)  11.218    0.823     14.970        5.418
+   Feedforward lanes' taps                    3.402     0.293     4.544         1.691
+   Feedforward histories ``history_q``        8.195     0.091     1.239         1.235
+   Decision history ``older_decisions_q``     2.152     0.069     0.341         0.372
+   Feedback lanes' ``prod_q``                 1.410     0.103     2.009         1.951
+   Feedback lanes' ``delta_q``                0.725     0.097     1.048         1.154
+   Bank SRAM read registers (four)            1.647     0.402     1.791         0.076
+   Capture SRAM read registers (four)         0.898     0.441     1.044         0.803
+   Adder tree ``group_a_q``, ``group_b_q``    0.489     0.020     0.621         0.168
+   Spare flops                                0.666     1.028     0.666         1.028
+   =========================================  ========  ========  ============  ============
+
+In the workload a tap word is clocked in 9.3 % of the core cycles, once
+per symbol, where the ring clocked in 93.4 %. In BIST the words, the
+products, the deltas and both histories clock in under 0.1 % of the
+cycles, since the datapath is cleared once and then stops. The products,
+deltas and lane sums still clock in every working cycle of the workload,
+as their data change then. The bank read registers clock only after the swaps' reads in the
+workload, and in 20.7 % of the BIST cycles. The largest group left on the free-running clock is
+the 64 spare flops, whose clock pins sit on leaf nets so that a metal
+change can use them: they draw 1.03 mW in either window and never
+change. Combinational power in the workload rises by 0.97 mW, mostly
+the 13 lanes' read multiplexers.

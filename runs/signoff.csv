@@ -5,16 +5,16 @@ korcula,bench_latency_cycles,22
 korcula,bench_peak_from_ns,111646
 korcula,bench_peak_to_ns,884723
 korcula,bench_symbol_cycles,10
-korcula,cell_area_um2,757258
+korcula,cell_area_um2,780422
 korcula,core_area_um2,2.71894e+06
 korcula,die_area_um2,5.8081e+06
-korcula,excepted_endpoints,1768
+korcula,excepted_endpoints,2292
 korcula,exceptions,20
-korcula,hold_slack_ns,0.072479
+korcula,hold_slack_ns,0.083377
 korcula,max_delays_ns,8.695
 korcula,period_ns,8.695
-korcula,power_mw,71.1768
-korcula,setup_slack_ns,0.969076
-korcula,synth_cells,31307
-korcula,timed_endpoints,87604
-korcula,wire_length_um,2.05052e+06
+korcula,power_mw,53.1835
+korcula,setup_slack_ns,0.930243
+korcula,synth_cells,31372
+korcula,timed_endpoints,88406
+korcula,wire_length_um,2.28629e+06
