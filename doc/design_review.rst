@@ -197,7 +197,7 @@ in the following table.
      - The plan's rule "with ``adapt_hold`` at 1 or ``update_en`` at 0 no tap gate opens" would block every swap load, since loads fall in the swap window where ``update_en`` is 0. With the hold at 1, an ``eq_srst`` would keep the held taps instead of returning them to the default set.
      - serious
      - A word's gate opens in its LMS cycle when the symbol updates, in its load cycle and in the first cycle of the clear. The hold acts through ``update_en`` alone (specification 4.5, 4.8).
-     - ``switch``, ``hold`` and ``resets`` runs on the RTL and the final netlist, and unit test ``tap_file_tb`` (loads, clears and held updates, cycle by cycle)
+     - ``switch``, ``hold`` and ``resets`` runs on the RTL and the final netlist, and unit test ``tap_file_tb`` (a load, a clear and held cycles within one symbol, every word checked after every cycle)
    * - P4
      - Overlapping the store of word ``k`` with the load of word ``k`` on the single-port bank SRAMs would move the store's end from count 9 to count 19 or later. An ``eq_srst`` at count 12 would then leave the outgoing working flag at 0, where release 1.1 left it at 1.
      - moderate
@@ -211,4 +211,7 @@ in the following table.
 
 The review did not check the setup of the gate enables through the phase
 decode at the slow corner, nor the lengths of the scan chains. The sign-off's
-timing check covers the gate enables' setup at the slow corner.
+timing check covers the gate enables' setup at the slow corner, and the
+project's check of the enables reads +1.438 ns at the 130 tap-word gates
+of release 2.0 (run r20). The four chains hold 1,648, 1,648, 1,648 and
+1,647 flops, and the scan shift check passes through each of them.

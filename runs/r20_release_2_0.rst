@@ -219,10 +219,50 @@ are new draws on changed lines, and the unit benches
 4 Runs
 ======
 
-The release runs on a fresh clone of the release commit, the release
-bars, the kit's whole deck and CI are recorded when they have run.
+Release 2.0 is commit ``48cbc57``, which adds r20's records to the
+layout's inputs of r20 and changes none of them. Every run below started
+from it.
 
-5 Open
+.. list-table:: Release runs
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Time
+     - Result
+   * - r21
+     - fresh clone, empty build folder, ``make signoff``
+     - 40 min
+     - SIGNOFF PASS, 30 checks passed, the record check 21 of 21 and
+       the lock check included
+   * - r22
+     - ``signoff run signoff/korcula.toml --release`` on r21's build
+     - 29 min
+     - SIGNOFF PASS at the release bars, 30 checks passed, nothing open
+   * - CI
+     - fresh clone, empty HOME, ``.ci/run``
+     - 23 min
+     - pass, every step
+   * - Kit deck
+     - ``make kit-drc`` on r20's GDS
+     - see section 5
+     - see section 5
+
+r21's DEF equals r20's byte for byte. Its GDS differs from r20's only in
+the dates that the writer stamps, and ``scripts/same_layout.py`` finds
+the same cells, layers and shapes in both, so the kit's deck on r20's
+GDS holds for the release. CI took 23 minutes, above its aim of 20,
+because it shared the machine with r21 and the kit's deck; its function
+checks alone took 19 minutes there.
+
+5 Kit DRC
+=========
+
+The kit's whole deck, its extra rules and antenna tables included, was
+started on r20's GDS with ``make kit-drc`` and had not ended when this
+record was written.
+
+6 Open
 ======
 
 - The sign-off's rtl check leaves 121 compare points (the feedforward

@@ -19,3 +19,5 @@ r17,772fdac,whole sign-off,0.969,0.0,0.072,,0,41657,757258,r16_release_1_1_masks
 r18,772fdac,release sign-off,0.969,0.0,0.072,,0,41657,757258,r16_release_1_1_masks.rst
 r19,607d908,power breakdown,,,,,,,,r19_power_breakdown.rst
 r20,05c6af4,whole sign-off,0.930,0.0,0.083,4,0,44229,780422,r20_release_2_0.rst
+r21,48cbc57,whole sign-off,0.930,0.0,0.083,4,0,44229,780422,r20_release_2_0.rst
+r22,48cbc57,release sign-off,0.930,0.0,0.083,4,0,44229,780422,r20_release_2_0.rst

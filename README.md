@@ -21,23 +21,29 @@ routing.*
 
 ## Status
 
-**Release 2.0** is release 1.1 at lower power: the same function, ports,
-package, die, pad ring and pad map, from changed RTL and a fresh layout
-with every mask new. Each lane's taps are a register file with a clock
-gate per word, written only when a tap changes, and every register group
-that clocked while its data held now clocks only when it works. Its
-build from an empty folder with `make signoff SIGNOFF_ARGS=--record`
-(run r20, commit 05c6af4) ended with SIGNOFF PASS, 29 checks passed and
-none pending, and set the figures in runs/signoff.csv. The release
-runs on a fresh clone of the release commit are recorded with their
-results in [runs/r20_release_2_0.rst](runs/r20_release_2_0.rst).
-Release 1.1's power by class and register group, and release 2.0's
-beside it, are in [runs/r19_power_breakdown.rst](runs/r19_power_breakdown.rst).
+**Release 2.0** is commit 48cbc57. It is release 1.1 at lower power:
+the same function, ports, package, die, pad ring and pad map, from
+changed RTL and a fresh layout with every mask new. Each lane's taps are
+a register file with a clock gate per word, clocked only in the word's
+update, load or clear cycle, and the larger register groups that clocked
+while their data held now clock only in their working cycles. A fresh
+clone of the release commit, built from an empty build folder with
+`make signoff` (run r21), passed the project's checks and ended with
+SIGNOFF PASS, 30 checks passed with the record and lock checks and none
+pending; `signoff run signoff/korcula.toml --release` on that build (run
+r22) ended with SIGNOFF PASS at the release bars and nothing open. CI
+passes from a fresh clone with an empty HOME. Run r20, a build of commit
+05c6af4 from an empty folder with `--record`, set the figures in
+runs/signoff.csv, and r21's layout equals r20's. The kit's whole DRC deck on release 2.0's GDS was still running when this was written. The
+changes, their power and the release runs are recorded in
+[runs/r20_release_2_0.rst](runs/r20_release_2_0.rst). Release 1.1's
+power by class and register group, and release 2.0's beside it, are in
+[runs/r19_power_breakdown.rst](runs/r19_power_breakdown.rst).
 
 The table gives each target against the figures of release 2.0, with
 release 1.1's beside them where they moved.
 
-| Target | Limit | Release 1.1 (r16 to r18) | Release 2.0 (r20) | State |
+| Target | Limit | Release 1.1 (r16 to r18) | Release 2.0 (r20 to r22) | State |
 |---|---|---|---|---|
 | Power, peak workload window | at most 56.4 mW | 66.3 mW | 53.2 mW | met |
 | Power, BIST window | at most 56.4 mW | 71.2 mW | 42.2 mW (`make power-bist`) | met |
@@ -140,7 +146,8 @@ The test command, which CI runs, is
 
 It runs the function checks, the unit benches, the flow through
 placement with its checks, equivalence, the reset and scan shift checks
-and the early sign-off, from an empty build folder on 4 threads.
+and the early sign-off, from an empty build folder on 4 threads. It took
+23 minutes for release 2.0 on a machine shared with two other runs.
 
 The sign-off command `signoff` is the project's sign-off and is needed to
 run it; only SIGNOFF PASS signs the chip off. The tools that the flow uses,
