@@ -245,8 +245,8 @@ from it.
      - pass, every step
    * - Kit deck
      - ``make kit-drc`` on r20's GDS
-     - see section 5
-     - see section 5
+     - 155 min
+     - 7,448 markers, all inside the kit's own cells, 0 outside
 
 r21's DEF equals r20's byte for byte. Its GDS differs from r20's only in
 the dates that the writer stamps, and ``scripts/same_layout.py`` finds
@@ -258,9 +258,20 @@ checks alone took 19 minutes there.
 5 Kit DRC
 =========
 
-The kit's whole deck, its extra rules and antenna tables included, was
-started on r20's GDS with ``make kit-drc`` and had not ended when this
-record was written.
+The kit's whole deck, its extra rules and antenna tables included, ran
+on r20's GDS with ``make kit-drc`` in 155 minutes (9,276 s) and found
+7,448 markers, every one inside the kit's own cells and none outside,
+as on release 1.1's GDS.
+
+.. code-block:: text
+
+   Pad.kR                       bondpad_CDNS_701964819630                 576
+   metal1_pin_Offgrid           RM_IHPSG13_1P_256x64_c2_bm_bist          4096
+   metal1_pin_Offgrid           RM_IHPSG13_1P_512x32_c2_bm_bist          2048
+   drc_markers: 1 report databases, 7448 markers inside kit cells, 0 outside
+
+The rest are the pad cells' recommended fill rules (Pad.fR) on Metal3 to
+TopMetal2.
 
 6 Open
 ======

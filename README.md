@@ -34,7 +34,7 @@ pending; `signoff run signoff/korcula.toml --release` on that build (run
 r22) ended with SIGNOFF PASS at the release bars and nothing open. CI
 passes from a fresh clone with an empty HOME. Run r20, a build of commit
 05c6af4 from an empty folder with `--record`, set the figures in
-runs/signoff.csv, and r21's layout equals r20's. The kit's whole DRC deck on release 2.0's GDS was still running when this was written. The
+runs/signoff.csv, and r21's layout equals r20's. The kit's whole DRC deck found nothing outside the kit's own cells on release 2.0's GDS. The
 changes, their power and the release runs are recorded in
 [runs/r20_release_2_0.rst](runs/r20_release_2_0.rst). Release 1.1's
 power by class and register group, and release 2.0's beside it, are in
@@ -59,7 +59,7 @@ release 1.1's beside them where they moved.
 | Starting utilization in the same core | | 51.62% | 51.78% (own check) | |
 | Hand-off LEF and pad map | release 1.1's, byte for byte | | equal (`make handoff-unchanged`) | met |
 | Antenna | 0 | 0 | 0 | met |
-| DRC on the GDS with fill | 0 | 0 | 0 (sign-off) | met |
+| DRC on the GDS with fill | 0 | 0 | 0 (sign-off); the kit's whole deck with its extra rules and antenna tables: 0 markers outside the kit's own cells | met |
 | LVS | 0 errors | pass | pass | met |
 | Equivalence of the final netlist to the RTL | every compare point proved | 2,006 of 2,006 | 2,426 of 2,426 (own equivalence check); the sign-off's rtl check leaves 121 of 21,495 to random cycles | open in part |
 | Bench, BIST and scan shift on the final netlist | pass | pass | every bench run, BIST included, on the RTL and the final netlist (bench and gatesim checks); scan shift through all four chains, 33,053 checks (own check) | met |
