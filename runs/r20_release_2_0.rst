@@ -273,7 +273,29 @@ as on release 1.1's GDS.
 The rest are the pad cells' recommended fill rules (Pad.fR) on Metal3 to
 TopMetal2.
 
-6 Open
+6 Rebuild on another machine
+============================
+
+The release was built again on another machine, with sign-off version
+1.6d and the same synthesis, layout, simulation and equivalence tools
+as in tools/README.rst. Run r23 built a fresh clone of commit
+``18b4c39``, whose design, flow and sign-off files equal those of the
+release commit ``48cbc57`` (the later commits change only records), from
+an empty build folder with ``make signoff``: 32 minutes, SIGNOFF PASS,
+30 checks passed with the lock and record checks (21 of 21), none
+pending. Run r24, ``signoff run signoff/korcula.toml --release`` on
+r23's build, took 21 minutes and ended with SIGNOFF PASS at the release
+bars, 30 checks passed. Its note says that the kit's extra rules were
+not run in a release of over 10,000 cells; ``make kit-drc`` (section 5)
+runs them and was not repeated on r23's GDS.
+
+r23's figures equal r20's in every digit that runs/signoff.csv keeps:
+setup +0.930 ns, hold +0.083 ns, 53.18 mW, 780,422 um2 of cells,
+2,286,290 um of wire, 31,372 cells after synthesis, 88,406 timed
+endpoints. r20's DEF and GDS were not kept on that machine, so the
+layouts were not compared byte for byte.
+
+7 Open
 ======
 
 - The sign-off's rtl check leaves 121 compare points (the feedforward

@@ -21,3 +21,5 @@ r19,607d908,power breakdown,,,,,,,,r19_power_breakdown.rst
 r20,05c6af4,whole sign-off,0.930,0.0,0.083,4,0,44229,780422,r20_release_2_0.rst
 r21,48cbc57,whole sign-off,0.930,0.0,0.083,4,0,44229,780422,r20_release_2_0.rst
 r22,48cbc57,release sign-off,0.930,0.0,0.083,4,0,44229,780422,r20_release_2_0.rst
+r23,18b4c39,whole sign-off,0.930,0.0,0.083,4,0,44229,780422,r20_release_2_0.rst
+r24,18b4c39,release sign-off,0.930,0.0,0.083,4,0,44229,780422,r20_release_2_0.rst

@@ -34,7 +34,10 @@ pending; `signoff run signoff/korcula.toml --release` on that build (run
 r22) ended with SIGNOFF PASS at the release bars and nothing open. CI
 passes from a fresh clone with an empty HOME. Run r20, a build of commit
 05c6af4 from an empty folder with `--record`, set the figures in
-runs/signoff.csv, and r21's layout equals r20's. The kit's whole DRC deck found nothing outside the kit's own cells on release 2.0's GDS. The
+runs/signoff.csv, and r21's layout equals r20's. The kit's whole DRC deck found nothing outside the kit's own cells on
+release 2.0's GDS. On another machine, with sign-off version 1.6d, a
+fresh clone of the release's files built from empty (run r23) and its
+`--release` run (r24) again ended with SIGNOFF PASS and r20's figures. The
 changes, their power and the release runs are recorded in
 [runs/r20_release_2_0.rst](runs/r20_release_2_0.rst). Release 1.1's
 power by class and register group, and release 2.0's beside it, are in
