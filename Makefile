@@ -616,6 +616,40 @@ check-port-clocks-fails: $(CHECK_DEF)
 	  echo "check_port_clocks passed a sample register clocked late"; exit 1; fi
 	@grep -E '^FAIL samples +clock spread' $(CHECK_WORK)/check_late_sample_clock.log
 
+# Clock arrival, skew and tree depth against the clock-tree targets, from
+# the hand-off SPEF, in the functional mode and both test modes. Each
+# mode is timed in a session of its own, and a corner's sessions share
+# one log. The fast corner has no targets and runs first, so that both
+# logs are written when a target fails.
+.PHONY: check-clock-tree check-clock-tree-fails
+CLOCK_TREE_MODES = func capture shift
+CLOCK_TREE = KORCULA_SPEF=$(PORT_CLOCK_SPEF_$(1)) KORCULA_CORNER=$(1) KORCULA_MODE=$(2) $(call RUN_CHECK,clock_tree,$(3))
+
+# clock_tree CORNER, DEF
+define clock_tree
+	@test -s $(PORT_CLOCK_SPEF_$(1)) || { echo "no parasitics in $(PORT_CLOCK_SPEF_$(1)): run make handoff"; exit 1; }
+	@: > $(CHECK_WORK)/check_clock_tree_$(1).log; status=0; \
+	for mode in $(CLOCK_TREE_MODES); do \
+	  $(call CLOCK_TREE,$(1),$$mode,$(2)) >> $(CHECK_WORK)/check_clock_tree_$(1).log 2>&1 || status=1; \
+	done; \
+	grep -E '^(PASS|FAIL|check_clock_tree:)|no target' $(CHECK_WORK)/check_clock_tree_$(1).log; exit $$status
+endef
+
+check-clock-tree: $(CHECK_DEF)
+	@mkdir -p $(CHECK_WORK)
+	$(call clock_tree,fast,$<)
+	$(call clock_tree,slow,$<)
+
+check-clock-tree-fails: $(CHECK_DEF)
+	@mkdir -p $(CHECK_WORK)
+	@test -s $(PORT_CLOCK_SPEF_slow) || { echo "no parasitics in $(PORT_CLOCK_SPEF_slow): run make handoff"; exit 1; }
+	KORCULA_DEF=$< KORCULA_BAD_DEF=$(CHECK_WORK)/bad_clock_tree.def \
+	  $(OPENROAD_RUN) tests/cases/bad_clock_tree.tcl > $(CHECK_WORK)/bad_clock_tree.log 2>&1 \
+	  || (tail -20 $(CHECK_WORK)/bad_clock_tree.log; exit 1)
+	@if $(call CLOCK_TREE,slow,func,$(CHECK_WORK)/bad_clock_tree.def) > $(CHECK_WORK)/check_bad_clock_tree.log 2>&1; then \
+	  echo "check_clock_tree passed a core register clocked late"; exit 1; fi
+	@grep -E '^FAIL core_skew' $(CHECK_WORK)/check_bad_clock_tree.log
+
 # Setup of every clock gate's enable at the slow corner, from the
 # hand-off SPEF. The check must fail with the core clock at 4 ns.
 GATE_ENABLES = KORCULA_SPEF=$(PORT_CLOCK_SPEF_slow) $(call RUN_CHECK,gate_enables,$(1))
@@ -632,6 +666,82 @@ check-gate-enables-fails: $(CHECK_DEF)
 	  echo "check_gate_enables passed a 4 ns core clock"; exit 1; fi
 	@grep -E '^FAIL words +enable setup slack -' $(CHECK_WORK)/check_bad_gate_enables.log
 
+# Current density of the VDD and VSS grid against the kit's limits, from
+# the drop analysis' currents of both power windows at 1.25 times their
+# power. The BIST window comes from make power-bist.
+.PHONY: check-current-density check-current-density-fails
+CURRENT_IR_workload ?= build/signoff/korcula/ir
+CURRENT_IR_bist     ?= $(POWER_BIST_DIR)/ir
+CURRENT_ACTIVITY    ?= build/signoff/korcula/activity/activity.tcl
+CURRENT_DENSITY = python3 scripts/check_current_density.py \
+  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  --lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+  --window workload=$(CURRENT_IR_workload) --window bist=$(CURRENT_IR_bist) --activity $(CURRENT_ACTIVITY) \
+  --io-lib slow=$(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  --io-lib typ=$(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  --io-lib fast=$(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+
+check-current-density: $(CHECK_DEF)
+	@mkdir -p $(CHECK_WORK)
+	$(CURRENT_DENSITY) --def $< --report $(CHECK_WORK)/current_density.txt --vias $(CHECK_WORK)/current_density_vias.tsv \
+	  > $(CHECK_WORK)/check_current_density.log 2>&1 || { grep -E '^(FAIL|ERROR)' $(CHECK_WORK)/check_current_density.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(CHECK_WORK)/check_current_density.log
+
+# The bad grids keep the good grid's currents, so both must fail because
+# those currents no longer fit the layout: a via cut down to one cut holds
+# more of the solver's via resistors than cuts, and a removed VDD strap
+# leaves resistors on no shape. The limits themselves must reject the
+# good grid's currents taken at five times the analysed power.
+check-current-density-fails: $(CHECK_DEF)
+	@mkdir -p $(CHECK_WORK)
+	@test -s $(CHECK_WORK)/current_density_vias.tsv || $(MAKE) --no-print-directory check-current-density
+	python3 tests/cases/bad_current_via.py $< $(CHECK_WORK)/current_density_vias.tsv $(CHECK_WORK)/bad_current_via.def
+	@if $(CURRENT_DENSITY) --def $(CHECK_WORK)/bad_current_via.def > $(CHECK_WORK)/check_bad_current_via.log 2>&1; then \
+	  echo "check_current_density passed a via cut down to one cut"; exit 1; fi
+	@grep -E '^FAIL V(DD|SS) mapping .* fewer cuts' $(CHECK_WORK)/check_bad_current_via.log
+	python3 tests/cases/bad_current_strap.py $< $(CHECK_WORK)/bad_current_strap.def
+	@if $(CURRENT_DENSITY) --def $(CHECK_WORK)/bad_current_strap.def > $(CHECK_WORK)/check_bad_current_strap.log 2>&1; then \
+	  echo "check_current_density passed a grid without a strap"; exit 1; fi
+	@grep -E '^FAIL VDD mapping' $(CHECK_WORK)/check_bad_current_strap.log
+	@if $(CURRENT_DENSITY) --def $< --scale 5.0 > $(CHECK_WORK)/check_bad_current_scale.log 2>&1; then \
+	  echo "check_current_density passed the grid at four times the judged current"; exit 1; fi
+	@grep -E '^FAIL Metal1 ' $(CHECK_WORK)/check_bad_current_scale.log
+
+# Hold buffers that each repairing stage added, by cause, mode and clock
+# pair, from the stage DEFs and logs. The stage results are only read,
+# so the target builds none of them.
+HOLD_STAGES = 7_cts 8_groute 9_route 10_eco
+HOLD_WORK   = $(CHECK_WORK)/hold_buffers
+
+# hold_stage FLOW FOLDER, STAGE, WORK FOLDER
+HOLD_STAGE = rm -f $(3)/$(2).tsv; KORCULA_FLOW_DIR=$(1) KORCULA_STAGE=$(2) KORCULA_HOLD_TABLE=$(3)/$(2).tsv \
+  $(OPENROAD_RUN) scripts/hold_buffers.tcl > $(3)/$(2).log 2>&1
+
+.PHONY: hold-buffers hold-buffers-fails
+hold-buffers:
+	@mkdir -p $(HOLD_WORK)
+	for stage in $(HOLD_STAGES); do \
+	  $(call HOLD_STAGE,$(FLOW_DIR),$$stage,$(HOLD_WORK)) || { tail -5 $(HOLD_WORK)/$$stage.log; exit 1; }; \
+	done
+	python3 scripts/hold_buffers.py $(HOLD_WORK) $(HOLD_STAGES) | tee $(CHECK_WORK)/hold_buffers.txt
+
+# The count must reject an ECO stage whose oldest hold buffer was
+# renamed and whose first new one was cut off its loads, and a stage
+# whose DEF is missing.
+hold-buffers-fails:
+	@mkdir -p $(HOLD_WORK)/bad
+	python3 tests/cases/renamed_hold_buffer.py $(FLOW_DIR) $(HOLD_WORK)/bad/flow
+	$(call HOLD_STAGE,$(HOLD_WORK)/bad/flow,10_eco,$(HOLD_WORK)/bad) || { tail -5 $(HOLD_WORK)/bad/10_eco.log; exit 1; }
+	@if python3 scripts/hold_buffers.py $(HOLD_WORK)/bad 10_eco > $(HOLD_WORK)/bad/hold_buffers.txt; then \
+	  echo "hold_buffers passed a renamed and a cut hold buffer"; exit 1; fi
+	@grep -E '^FAIL 10_eco: [0-9]+ new hold buffers in the DEF, [0-9]+ in the stage log' $(HOLD_WORK)/bad/hold_buffers.txt
+	@grep -E '^FAIL 10_eco: hold[0-9]+ unclassified' $(HOLD_WORK)/bad/hold_buffers.txt
+	@if $(call HOLD_STAGE,$(HOLD_WORK)/bad/flow,8_groute,$(HOLD_WORK)/bad); then \
+	  echo "hold_buffers passed a missing stage DEF"; exit 1; fi
+	@grep -E '^FAIL 8_groute: .*8_groute.def is missing' $(HOLD_WORK)/bad/8_groute.log
+
 # Scan shift through every chain of the final layout's netlist, in a
 # folder of its own beside the stitched netlist's run.
 FINAL_SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
@@ -647,10 +757,10 @@ equiv-final: $(CHECK_DEF)
 reset-check-final: $(CHECK_DEF)
 	$(MAKE) --no-print-directory reset-check-netlist VERIF_DIR=build/verif_final LAST_DEF=$<
 
-layout-checks: check-decap check-spares check-utilization check-port-clocks check-gate-enables scan-shift-final \
-               equiv-final reset-check-final
+layout-checks: check-decap check-spares check-utilization check-port-clocks check-clock-tree check-gate-enables \
+               scan-shift-final equiv-final reset-check-final
 layout-checks-fail: check-decap-fails check-spares-fails check-utilization-fails check-port-clocks-fails \
-                    check-gate-enables-fails handoff-unchanged-fails
+                    check-clock-tree-fails check-gate-enables-fails handoff-unchanged-fails
 
 # ------------------------------------------------------------------ sign-off
 # The whole chain from the RTL: layout, GDS, hand-off views, the

@@ -203,11 +203,16 @@ flag.
    shift    slow  rst_n -> u_core/u_smp_if/rise_data_q[8] (asynchronous)                            +3.267
    func     fast  u_core/u_smp_if/u_fifo/g_entry[1].entry_q[3] -> u_core/u_smp_if/aligned_q      +0.083 (hold)
 
-The clock trees' skew rose with the gated branches. At the slow corner
-the core clock reaches its registers from 2.268 to 2.882 ns, against a
-spread of about 0.18 ns in release 1.1, since the tree builder balances
-gated against free branches only coarsely. The sign-off's clocks check
-passed with it.
+The clock trees' skew rose with the gated branches, since the tree
+builder balances gated against free branches only coarsely. With the
+hand-off parasitics at the slow corner, the core clock reaches its
+registers from 2.557 to 2.857 ns without derates (0.300 ns) and from
+2.364 to 2.999 ns with the constraints' derates (0.636 ns). Release
+1.0's record gives 1.934 to 2.368 ns with derates (0.434 ns), and its
+spread without derates was not measured. The 0.18 ns that stood here
+for release 1.1 is the sign-off's own clock check, another measure.
+Record r25 gives release 2.0's clock network in full. The sign-off's
+clocks check passed with it.
 
 Three mutants survive the testbench, all within the bars. The bank
 count's lost reset is release 1.1's. Bank 2's set address with one bit
