@@ -9,8 +9,14 @@
 proc tool_options {command} {
   switch -- $command {
     clock_tree_synthesis {
-      # The tree builder spends skew on timing unless it is bounded.
-      return {-max_skew 0.15}
+      # The tree builder spends skew on timing unless it is bounded, and it
+      # keeps about 0.29 ns of the bound back for routing (CTS-0911): a
+      # bound below that gives up balance altogether.
+      return {-max_skew 0.35}
+    }
+    repair_timing_hold {
+      # Ends that already meet the margin get no padding.
+      return {-hold_missed_only}
     }
     detailed_route {
       # Without a limit the router keeps restarting on the last few
