@@ -20,7 +20,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 FLOW_SDC_FILES = $(FLOW_SDC) constraints/korcula_functional.sdc constraints/korcula_common.sdc
 # Hold is repaired in the capture mode too, which covers the shift paths.
 TEST_SDC_FILES = constraints/korcula_capture.sdc constraints/korcula_test.sdc
-FLOW_COMMON = flow/korcula_setup.tcl flow/korcula_views.tcl $(FLOW_SDC_FILES) $(TEST_SDC_FILES) tools/tools.mk $(PNR_HOOKS)
+FLOW_COMMON = flow/korcula_setup.tcl flow/korcula_views.tcl flow/korcula_clock_targets.tcl $(FLOW_SDC_FILES) $(TEST_SDC_FILES) tools/tools.mk $(PNR_HOOKS)
 
 export KORCULA_OUT     = $(FLOW_DIR)
 export KORCULA_SDC     = $(FLOW_SDC)
@@ -71,10 +71,10 @@ $(eval $(call layout_stage,4_place,$(FLOW_DIR)/3_pdn.def,flow/korcula_place.tcl)
 
 $(eval $(call layout_stage,5_stitch,$(FLOW_DIR)/4_place.def,flow/korcula_stitch.tcl))
 $(eval $(call layout_stage,6_spares,$(FLOW_DIR)/5_stitch.def,flow/korcula_spares.tcl))
-$(eval $(call layout_stage,7_cts,$(FLOW_DIR)/6_spares.def,flow/korcula_cts.tcl))
+$(eval $(call layout_stage,7_cts,$(FLOW_DIR)/6_spares.def,flow/korcula_cts.tcl flow/korcula_clocks.tcl))
 $(eval $(call layout_stage,8_groute,$(FLOW_DIR)/7_cts.def,flow/korcula_groute.tcl))
 $(eval $(call layout_stage,9_route,$(FLOW_DIR)/8_groute.def,flow/korcula_route.tcl))
-$(eval $(call layout_stage,10_eco,$(FLOW_DIR)/9_route.def,flow/korcula_eco.tcl))
+$(eval $(call layout_stage,10_eco,$(FLOW_DIR)/9_route.def,flow/korcula_eco.tcl flow/korcula_clocks.tcl))
 
 # Final timing of the routed layout at both corners, from extracted
 # parasitics, in the functional mode and for hold in the capture mode.

@@ -28,12 +28,14 @@ set planned_skew {
 }
 
 # Hold at the fast corner in every mode, and the repair's margin. The
-# margin is the target plus 10 ps for the sign-off's extraction, which
-# differs from the router's. The tree stage repairs to it, and the later
-# stages mend only the ends that routing takes below it.
+# margin is the target plus 20 ps. The sign-off reads hold at the SRAM
+# pins about 10 ps below the router, whose extraction gives slower edges,
+# on which the SRAMs' hold time falls, and the new wires of the last
+# stage take a few more. The tree stage repairs to the margin, and the
+# later stages mend only the ends that routing takes below it.
 set hold_targets {
   hold_fast_ns          0.05
-  hold_margin_ns        0.06
+  hold_margin_ns        0.07
 }
 
 # Hold buffers over all stages, by cause.

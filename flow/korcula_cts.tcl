@@ -9,6 +9,24 @@ set block [ord::get_db_block]
 
 set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
 set_wire_rc -clock  -layers {Metal3 Metal4 Metal5}
+source flow/korcula_clocks.tcl
+
+# ------------------------------------------------------------------ clock gates
+# Each gate goes to the centre of the registers that it drives, so that
+# its branch gets the depth and last stages of a free one rather than an
+# early tree of its own.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set loads [lmap iterm [input_loads $gated] { $iterm getInst }]
+  if {![llength $loads]} continue
+  lassign [centre_of $loads] x y
+  set box [$inst getBBox]
+  $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
 
 # ------------------------------------------------------------------ clock trees
 # The kit's cells allow a fanout of 8, on clock nets too, so no cluster
@@ -19,6 +37,12 @@ clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -a
   {*}[tool_options clock_tree_synthesis]
 report_cts -out_file $out/7_cts_tree.rpt
 
+# The tree's balance is judged without derates, as the targets are.
+set_propagated_clock [all_clocks]
+unset_timing_derate
+estimate_parasitics -placement
+report_clock_figures "after the tree"
+
 # ------------------------------------------------------------------ small clocks
 # The tree builder may leave a clock of a few registers on its source
 # net. Every net of the clock network is walked from the sources, through
@@ -27,33 +51,6 @@ report_cts -out_file $out/7_cts_tree.rpt
 set clock_roots [list [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]]
 foreach mux {u_smp_clk_mux u_ring_clk_mux u_sym_clk_mux} {
   lappend clock_roots [[[$block findInst [string map {/ \\/} "u_core/$mux/u_cell"]] findITerm X] getNet]
-}
-
-proc passes_clock {inst} {
-  set master [[$inst getMaster] getName]
-  foreach pattern {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_mux2_*} {
-    if {[string match $pattern $master]} { return 1 }
-  }
-  return 0
-}
-
-proc clock_network {roots} {
-  set nets {}
-  set queue $roots
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $nets [$net getId]]} continue
-    dict set nets [$net getId] $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![passes_clock $inst]} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-      }
-    }
-  }
-  dict values $nets
 }
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -91,108 +88,36 @@ foreach net [clock_network $clock_roots] {
   lappend mended "[$net getName] ([llength $loads] loads)"
 }
 
+# ------------------------------------------------------------------ core leaves
+# The tree builder leaves some register leaves early. A leaf whose latest
+# sink lies more than the window below the registers' 99.5th percentile
+# gets a leaf buffer, in rounds until none is that early. The window is
+# half the skew target, which leaves the rest for routing.
+set core_window [expr {0.5 * [dict get $clock_targets core_skew_ns]}]
+
+set core_high [percentile [core_register_arrivals] 0.995]
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  dict for {key leaf} [core_leaves] {
+    lassign $leaf net latest pins
+    if {$latest > $core_high - $core_window} continue
+    buffer_loads $net $pins [expr {[llength $pins] > 2 ? "sg13g2_buf_2" : "sg13g2_buf_1"}] core_leaf_delay_${round}_$added
+    incr added
+  }
+  estimate_parasitics -placement
+  puts [format "korcula: core leaves round %d: %d leaf buffers below %.3f ns" $round $added [expr {$core_high - $core_window}]]
+  if {!$added} break
+}
+report_clock_figures "with even leaves"
+
 # ------------------------------------------------------------------ sample clock edges
-# The input pad passes smp_clk's falling edge about 0.6 ns later than
-# its rising edge at the slow corner, and the tree builder puts the
-# falling-edge registers' inverters at its leaves, so those registers
-# would see their clock 0.5 ns after the rising-edge ones, and the hold
-# padding on the sample inputs would pay for it. Their inverters are
-# taken off the leaves and hung on the net that feeds the sample tree's
-# trunk driver, the trunk gets buffers while the rising-edge registers
-# are still early, and early leaves get one buffer more each.
-set_propagated_clock [all_clocks]
-set smp_period [get_property [get_clocks smp_clk] period]
-
-proc sample_registers {} {
-  set paths [find_timing_paths -from [get_ports {smp_data[*] smp_sync}] -path_delay max \
-               -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-  set pins [lmap path $paths { get_property $path endpoint }]
-  set insts {}
-  foreach pin $pins {
-    set cell [get_cells -of_objects $pin]
-    if {[llength [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]]} {
-      set inst [sta::sta_to_db_inst $cell]
-      dict set insts [$inst getName] $inst
-    }
-  }
-  dict values $insts
-}
-
-proc clock_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK"} { return $iterm }
-  }
-  error "no clock pin on [$inst getName]"
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return NULL
-}
-
-# A register behind an inverter sees its rising clock edge after the
-# falling one, half a period late.
-proc on_falling_edge {inst} {
-  set pin [sta::db_to_sta_pin [clock_iterm $inst]]
-  expr {[get_property $pin arrival_max_rise] > [get_property $pin arrival_max_fall]}
-}
-
-# Insertion delay of the active edge at the slow corner, in ns
-proc sample_insertion {inst} {
-  global smp_period
-  set pin [sta::db_to_sta_pin [clock_iterm $inst]]
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival > [get_property $pin arrival_max_fall]} { set arrival [expr {$arrival - $smp_period / 2.0}] }
-  return $arrival
-}
-
-proc sample_spread {insts label} {
-  set rising {}
-  set falling {}
-  foreach inst $insts {
-    if {[on_falling_edge $inst]} { lappend falling [sample_insertion $inst] } else { lappend rising [sample_insertion $inst] }
-  }
-  set all [concat $rising $falling]
-  puts [format "korcula: sample clocks %s: rising %d at %.3f to %.3f ns, falling %d at %.3f to %.3f ns, spread %.3f ns" \
-    $label [llength $rising] [tcl::mathfunc::min {*}$rising] [tcl::mathfunc::max {*}$rising] \
-    [llength $falling] [tcl::mathfunc::min {*}$falling] [tcl::mathfunc::max {*}$falling] \
-    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
-  list [tcl::mathfunc::min {*}$rising] [tcl::mathfunc::max {*}$rising] [tcl::mathfunc::min {*}$falling] [tcl::mathfunc::max {*}$falling]
-}
-
-proc centre_of {insts} {
-  set sum_x 0
-  set sum_y 0
-  foreach inst $insts {
-    set box [$inst getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
-}
-
-# A new cell between a net's driver and the given loads
-proc buffer_loads {net loads master name} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set branch [odb::dbNet_create $block ${name}_net]
-  $branch setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  [$buffer findITerm A] connect $net
-  foreach pin {X Y} {
-    set output [$buffer findITerm $pin]
-    if {$output ne "NULL"} { $output connect $branch }
-  }
-  $buffer setLocation {*}[centre_of [lmap iterm $loads { $iterm getInst }]]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
+# The input pad passes smp_clk's falling edge about 0.6 ns later than its
+# rising edge at the slow corner, and the tree builder puts the falling-
+# edge registers' inverters at its leaves, so those registers would see
+# their clock 0.5 ns after the rising-edge ones. Their inverters are hung
+# one level higher, the trunk gets delay while the rising edge is early,
+# and early leaves get a buffer each. The ECO stage evens the leaves out
+# again on the routed layout.
 set samples [sample_registers]
 estimate_parasitics -placement
 sample_spread $samples "after the tree"
@@ -262,10 +187,11 @@ while {$stages < 6} {
 }
 
 # early leaves
-# A leaf buffer adds about 0.1 ns, so a leaf 80 ps early gets one more,
-# and rounds go on until no leaf is that early.
-for {set round 0} {$round < 6} {incr round} {
-  set latest [tcl::mathfunc::max {*}[lmap inst $samples { sample_insertion $inst }]]
+# A leaf buffer adds about 0.1 ns, so a leaf that lies 75 ps or more
+# below the latest sample register gets one, and rounds go on until none
+# does. The latest is taken once, so that the leaves do not chase it.
+set latest [tcl::mathfunc::max {*}[lmap inst $samples { sample_insertion $inst }]]
+for {set round 0} {$round < 4} {incr round} {
   set leaves {}
   foreach inst $samples {
     set net [[clock_iterm $inst] getNet]
@@ -277,7 +203,7 @@ for {set round 0} {$round < 6} {incr round} {
   set added 0
   dict for {name leaf} $leaves {
     lassign $leaf net delay
-    if {$latest - $delay < 0.08} continue
+    if {$latest - $delay < 0.075} continue
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     buffer_loads $net $loads sg13g2_buf_2 smp_leaf_delay_${round}_$added
     incr added
@@ -287,9 +213,80 @@ for {set round 0} {$round < 6} {incr round} {
   if {!$added} break
 }
 
+# ------------------------------------------------------------------ SRAM clocks
+# Each SRAM hangs alone behind its gate, with its clock and BIST clock
+# pins. The gate's clock pin moves up its branch to the net that brings
+# the SRAM's pin about 0.1 ns ahead of its planned place, ahead of the
+# core registers' mean, and a sized buffer behind the gate takes it the
+# rest of the way.
+set sram_target [expr {[mean [core_register_arrivals]] - [dict get $planned_skew sram_early_ns]}]
+set sram_delays 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [clock_iterm $inst]
+  set gate [driver_of [$pin getNet]]
+  set others [lmap iterm [input_loads [$pin getNet]] { expr {[$iterm getInst] eq $inst ? [continue] : $iterm} }]
+  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]] || [llength $others]} {
+    error "SRAM [$inst getName] is not alone behind a clock gate"
+  }
+  set gate_clock [$gate findITerm CLK]
+  set shift [expr {[sink_arrival [sta::db_to_sta_pin $pin]] - $sram_target + 0.1}]
+  move_up $gate_clock [expr {[arrival_of $gate_clock] - $shift}]
+  estimate_parasitics -placement
+  if {[sink_arrival [sta::db_to_sta_pin $pin]] < $sram_target - 0.03} {
+    pad_leaf [$pin getNet] [input_loads [$pin getNet]] $sram_target sram_clock_delay_[incr sram_delays] [list $pin]
+    estimate_parasitics -placement
+  }
+  puts [format "korcula: %s clock %.3f ns, planned %.3f ns" [$inst getName] \
+    [sink_arrival [sta::db_to_sta_pin $pin]] $sram_target]
+}
+
+# ------------------------------------------------------------------ sym_clk divider
+# The sym_clk registers hang behind the divider and the sym clock mux, so
+# the divider is taken early like a gate: its clock pin moves up its own
+# branch to the net whose arrival brings the sym_clk registers' mean to
+# the core registers' mean. The mux's test input moves up its branch to
+# arrive with the divider's output, so that the sym domain stays with the
+# others in the capture and shift modes.
+set divider [lindex [lmap inst [$block getInsts] { expr {[string match {*divider_q*} [$inst getName]] ? $inst : [continue]} }] 0]
+set divider_clock [clock_iterm $divider]
+set sym_mux [$block findInst [string map {/ \\/} u_core/u_sym_clk_mux/u_cell]]
+set means {}
+dict for {clock sinks} [clock_sinks] { dict set means $clock [mean [lmap sink $sinks { lindex $sink 1 }]] }
+set offset [expr {[dict get $means sym_clk] - [mean [core_register_arrivals]]}]
+set net [move_up $divider_clock [expr {[arrival_of $divider_clock] - $offset}]]
+puts [format "korcula: divider clock moved to %s, %.3f ns earlier" [$net getName] $offset]
+estimate_parasitics -placement
+
+set net [move_up [$sym_mux findITerm A1] [arrival_of [$sym_mux findITerm A0]]]
+puts [format "korcula: sym mux test input on %s at %.3f ns, divider output %.3f ns" [$net getName] \
+  [arrival_of [$sym_mux findITerm A1]] [arrival_of [$sym_mux findITerm A0]]]
+
+# The divider's scan successor would take its output at the early clock
+# too, which no hold buffer on a clock net can mend, so that load gets a
+# delay cell of its own.
+set divider_q [[$divider findITerm Q] getNet]
+set scan_loads [lmap iterm [input_loads $divider_q] { expr {[$iterm getInst] eq $sym_mux ? [continue] : $iterm} }]
+if {[llength $scan_loads]} {
+  set cell [buffer_loads $divider_q $scan_loads sg13g2_dlygate4sd3_1 divider_scan_delay]
+  [[$cell findITerm X] getNet] setSigType SIGNAL
+}
+estimate_parasitics -placement
+report_clock_figures "with the divider early"
+
 global_connect
 detailed_placement
 puts "korcula: clock nets split by hand: [expr {[llength $mended] ? [join $mended {, }] : {none}}]"
+
+# The repairs size and move data cells only; the tree stays as built.
+set tree_cells 0
+foreach net [clock_network $clock_roots] {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![passes_clock $driver]} continue
+  $driver setDoNotTouch 1
+  incr tree_cells
+}
+puts "korcula: $tree_cells clock network cells kept from the repairs"
 
 # ------------------------------------------------------------------ constraints behind the tree
 # Port budgets count from the registers' mean clock arrival once the tree
@@ -300,20 +297,43 @@ estimate_parasitics -placement
 report_scenes "tree built"
 report_clock_skew -scenes slow -digits 3 > $out/7_cts_skew_before_repair.rpt
 
+# ------------------------------------------------------------------ port delays
+# An input whose clock reaches its registers after the pad needs delay
+# for hold. It gets the delay once, in cells beside its pad, until the
+# paths from it meet the hold margin at the fast corner in both modes;
+# the repair then leaves the port's paths alone.
+set hold_margin [dict get $hold_targets hold_margin_ns]
+set port_cells 0
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_name $port] in {core_clk smp_clk ring_clk}} continue
+  set pad [$block findInst u_pad_[string map {[ _ ] {}} [get_name $port]]]
+  if {$pad eq "NULL"} continue
+  set net [[$pad findITerm p2c] getNet]
+  set box [[$pad findITerm p2c] getBBox]
+  for {set count 0} {$count < 12} {incr count} {
+    set worst 1e30
+    foreach scene {fast capture_fast} {
+      foreach path [find_timing_paths -from $port -path_delay min -scene $scene -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+    }
+    if {$worst >= $hold_margin} break
+    set cell [buffer_loads $net [input_loads $net] sg13g2_dlygate4sd3_1 port_delay_[incr port_cells]]
+    $cell setLocation [$box xMin] [$box yMin]
+    estimate_parasitics -placement
+  }
+}
+detailed_placement
+set_dont_touch [get_cells -quiet port_delay_*]
+puts "korcula: $port_cells delay cells at input ports"
+
 # ------------------------------------------------------------------ timing repair
 # Setup is repaired at the slow corner and hold at the fast one, in both
-# modes. The SRAMs' hold windows need about 0.1 ns more than the flops,
-# which an extra hold uncertainty at their clock pins asks of the repair
-# alone.
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *CLK"]
-set_clock_uncertainty -hold 0.15 $sram_clock_pins
-
+# modes, to the hold margin chosen above. The SRAMs' own hold time is
+# met by their early clocks, so their pins get no extra margin.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.02
-
-# The extra uncertainty was for the repair; the constraints stand as read.
-unset_clock_uncertainty -hold $sram_clock_pins
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options repair_timing_hold]
 
 # ------------------------------------------------------------------ legalization
 detailed_placement
@@ -334,6 +354,7 @@ report_checks -path_delay min -scene capture_fast -group_path_count 5 -format en
 report_checks -path_delay max -scene slow -digits 3 > $out/7_cts_worst.rpt
 
 # The SRAMs' clock pins against the registers that take their reads.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *CLK"]
 foreach pin $sram_clock_pins {
   if {[get_name $pin] ne "A_CLK"} continue
   set macro [get_cells -of_objects $pin]

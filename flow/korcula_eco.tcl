@@ -5,11 +5,68 @@
 set ::clock_tree_built 1
 source flow/korcula_setup.tcl
 load_stage 9_route
-time_capture_mode_too
+source flow/korcula_clocks.tcl
 routing_settings
 
-# ------------------------------------------------------------------ routed timing
+# ------------------------------------------------------------------ routed clock leaves
+# Routing moves some leaves away from the placement's estimate, so the
+# leaves are evened out once more on the extracted layout, without
+# derates. A core leaf whose latest sink lies more than the skew target
+# less 30 ps below the latest core sink gets a leaf buffer sized to bring
+# it nearest the core's median, and a sample leaf 30 ps or more below
+# the latest sample register one sized to bring it within 15 ps of it.
+# The SRAMs stay where the tree stage put them, ahead of plan rather than
+# behind it, since a later SRAM clock takes hold from its inputs.
+# The new nets are routed with the repair's.
+# The leaves are timed at the sign-off's slow RC corner, 12% above the
+# rules' nominal capacitance, which this extraction already gives 5%
+# more than the sign-off's, so the factor is 1.07. The repair's own
+# parasitics are extracted first, at nominal.
 extract_routed $out/10_eco_before.spef
+extract_routed $out/10_eco_clocks.spef 1.07
+unset_timing_derate
+report_clock_figures "routed"
+global_route -start_incremental
+
+set core_arrivals [core_register_arrivals]
+set core_floor [expr {[tcl::mathfunc::max {*}$core_arrivals] - [dict get $clock_targets core_skew_ns] + 0.03}]
+set core_middle [percentile $core_arrivals 0.5]
+set core_added 0
+dict for {key leaf} [core_leaves] {
+  lassign $leaf net latest pins
+  if {$latest >= $core_floor} continue
+  pad_leaf $net $pins $core_middle eco_core_leaf_[incr core_added]
+}
+
+set samples [sample_registers]
+set latest_sample [tcl::mathfunc::max {*}[lmap inst $samples { sample_insertion $inst }]]
+set sample_leaves {}
+foreach inst $samples {
+  set iterm [clock_iterm $inst]
+  dict lappend sample_leaves [[$iterm getNet] getName] $iterm
+}
+set sample_added 0
+dict for {name pins} $sample_leaves {
+  set net [[lindex $pins 0] getNet]
+  set loads [lmap iterm [input_loads $net] { expr {[is_sink [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]} }]
+  set latest [tcl::mathfunc::max {*}[lmap iterm $loads { sink_arrival [sta::db_to_sta_pin $iterm] }]]
+  if {$latest_sample - $latest < 0.03} continue
+  pad_leaf $net $loads [expr {$latest_sample - 0.015}] eco_sample_leaf_[incr sample_added]
+}
+detailed_placement
+global_connect
+puts [format "korcula: routed clock leaves: %d core leaves below %.3f ns, %d sample leaves below %.3f ns" \
+  $core_added $core_floor $sample_added [expr {$latest_sample - 0.03}]]
+unset_timing_derate
+report_clock_figures "with routed leaves"
+
+# ------------------------------------------------------------------ routed timing
+# The moved sinks still touch their old wires until the incremental
+# route drops them, so the layout is not extracted again: the repair
+# times on the parasitics read above, in which the new leaf nets have no
+# wire yet.
+time_capture_mode_too
+read_spef $out/10_eco_before.spef
 report_scenes "before the ECO"
 
 # ------------------------------------------------------------------ repair
@@ -19,9 +76,8 @@ report_scenes "before the ECO"
 # the touched nets are remade, their old wires are dropped, and the
 # router joins the rest. It starts from the routed wires, so it also
 # takes up any markers that the route stage left.
-global_route -start_incremental
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin [dict get $hold_targets hold_margin_ns] {*}[tool_options repair_timing_hold]
 detailed_placement
 check_placement
 global_connect

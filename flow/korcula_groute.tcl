@@ -131,7 +131,7 @@ report_scenes "global route"
 # nets again.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin [dict get $hold_targets hold_margin_ns] {*}[tool_options repair_timing_hold]
 detailed_placement
 check_placement
 global_connect

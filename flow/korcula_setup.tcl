@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/korcula_views.tcl
+source flow/korcula_clock_targets.tcl
 
 set out      $::env(KORCULA_OUT)
 set sdc      $::env(KORCULA_SDC)
@@ -120,8 +121,9 @@ proc route_in_detail {report} {
 # port nets as wire, 1.6 pF on each, which the pads' Liberty already
 # holds and the sign-off's extraction leaves out. Those nets' sections
 # are dropped before the SPEF is read back, so that the repairs see the
-# pads as the sign-off does.
-proc extract_routed {spef} {
+# pads as the sign-off does. A factor scales every capacitance, to time
+# at another RC corner.
+proc extract_routed {spef {factor 1.0}} {
   global platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef.raw
@@ -137,9 +139,16 @@ proc extract_routed {spef} {
       set section names
     } elseif {[string match {\*PORTS*} $line]} {
       set section ports
-    } elseif {[regexp {^\*D_NET (\S+)} $line -> net]} {
+    } elseif {[regexp {^\*D_NET (\S+) (\S+)} $line -> net total]} {
       set section nets
       set skip [dict exists $ports $net]
+      if {$factor != 1.0} { set line "*D_NET $net [expr {$total * $factor}]" }
+    } elseif {[string match {\*CAP*} $line]} {
+      set section caps
+    } elseif {[string match {\*RES*} $line] || [string match {\*END*} $line]} {
+      set section nets
+    } elseif {$section eq "caps" && $factor != 1.0 && [regexp {^(.*) (\S+)$} $line -> head value]} {
+      set line "$head [expr {$value * $factor}]"
     } elseif {$section eq "names" && [regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
       dict set names $name $index
     } elseif {$section eq "ports" && [regexp {^(\S+) [IOB]} $line -> port]} {

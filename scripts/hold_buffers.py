@@ -16,7 +16,7 @@ COLUMNS = ["buffer", "master", "pass", "mode", "cause", "launch", "capture",
 # Budgets of the next release; inside and between share one.
 BUDGETS = {"ports": 100, "skew": 300, "padding": 200, "total": 600}
 
-HEADER = re.compile(r"^# stage (\S+) new (\d+) logged (\S+) removed (\d+)$")
+HEADER = re.compile(r"^# stage (\S+) new (\d+) logged (\S+) removed (\d+) port_delays (\d+)$")
 
 
 def read_stage(path, stage, failures):
@@ -37,7 +37,8 @@ def read_stage(path, stage, failures):
             failures.append(f"{stage}: line {number} of {path} has {len(fields)} fields")
             continue
         rows.append(dict(zip(COLUMNS, fields)))
-    return {"new": int(match.group(2)), "passes": passes, "removed": int(match.group(4)), "rows": rows}
+    return {"new": int(match.group(2)), "passes": passes, "removed": int(match.group(4)),
+            "port_delays": int(match.group(5)), "rows": rows}
 
 
 def table(title, header, rows):
@@ -89,6 +90,7 @@ def main():
     mode_rows = []
     pass_rows = []
     pair_rows = []
+    port_delays = 0
     for stage, data in stages.items():
         if data is None:
             continue
@@ -96,8 +98,10 @@ def main():
         modes = collections.Counter(row["mode"] for row in data["rows"])
         total_causes.update(causes)
         total_modes.update(modes)
-        cause_rows.append([stage] + [causes[cause] for cause in CAUSES]
-                          + [causes["inside"] + causes["between"], sum(causes.values())])
+        # Delay cells that the tree stage puts at input ports count as ports.
+        port_delays += data["port_delays"]
+        cause_rows.append([stage] + [causes[cause] + (data["port_delays"] if cause == "ports" else 0) for cause in CAUSES]
+                          + [causes["inside"] + causes["between"], sum(causes.values()) + data["port_delays"]])
         mode_rows.append([stage] + [modes[mode] for mode in MODES] + [sum(modes.values())])
         for cause_sum, name in ((sum(causes[cause] for cause in CAUSES), "cause"),
                                 (sum(modes[mode] for mode in MODES), "mode")):
@@ -119,8 +123,8 @@ def main():
         if pair_total != data["new"]:
             failures.append(f"{stage}: counts by clock pair add up to {pair_total}, not {data['new']}")
 
-    total = sum(total_causes[cause] for cause in CAUSES)
-    cause_rows.append(["total"] + [total_causes[cause] for cause in CAUSES]
+    total = sum(total_causes[cause] for cause in CAUSES) + port_delays
+    cause_rows.append(["total"] + [total_causes[cause] + (port_delays if cause == "ports" else 0) for cause in CAUSES]
                       + [total_causes["inside"] + total_causes["between"], total])
     cause_rows.append(["budget", BUDGETS["ports"], "", "", BUDGETS["padding"], BUDGETS["skew"], BUDGETS["total"]])
     table("Hold buffers by cause (skew is inside and between together)", ["stage"] + CAUSES + ["skew", "total"],

@@ -32,9 +32,9 @@ foreach file [list $stage_def $previous_def $stage_log] {
   }
 }
 
-# ------------------------------------------------------------------ hold buffers of the previous stage
+# ------------------------------------------------------------------ hold buffers and port delays of the previous stage
 # Only the component names are needed, so the DEF is scanned as text.
-proc hold_names {def} {
+proc component_names {def pattern} {
   set names {}
   set in [open $def]
   set inside 0
@@ -43,14 +43,15 @@ proc hold_names {def} {
       set inside 1
     } elseif {[string match "END COMPONENTS*" $line]} {
       break
-    } elseif {$inside && [regexp {^\s*-\s+(hold\S*)\s} $line -> name]} {
+    } elseif {$inside && [regexp "^\\s*-\\s+($pattern\\S*)\\s" $line -> name]} {
       dict set names $name 1
     }
   }
   close $in
   return $names
 }
-set previous_holds [hold_names $previous_def]
+set previous_holds [component_names $previous_def hold]
+set previous_ports [component_names $previous_def port_delay_]
 
 # ------------------------------------------------------------------ repair passes
 # Each "Inserted N hold buffers" line of the stage log is one pass of
@@ -72,8 +73,10 @@ proc plain {name} { string map {\\ ""} $name }
 
 set new_buffers {}
 set kept 0
+set port_delays 0
 foreach inst [$block getInsts] {
   set name [plain [$inst getName]]
+  if {[string match port_delay_* $name] && ![dict exists $previous_ports $name]} { incr port_delays }
   if {![string match hold* $name]} continue
   if {[dict exists $previous_holds $name]} {
     incr kept
@@ -107,8 +110,8 @@ foreach inst $new_buffers {
 }
 
 set out [open $table w]
-puts $out [format "# stage %s new %d logged %s removed %d" $stage [llength $new_buffers] \
-  [expr {[llength $passes] ? [join $passes +] : 0}] $removed]
+puts $out [format "# stage %s new %d logged %s removed %d port_delays %d" $stage [llength $new_buffers] \
+  [expr {[llength $passes] ? [join $passes +] : 0}] $removed $port_delays]
 puts $out [join {buffer master pass mode cause launch capture startpoint endpoint slack_before endpoints} "\t"]
 if {![llength $new_buffers]} {
   close $out
