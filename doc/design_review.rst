@@ -215,3 +215,46 @@ timing check covers the gate enables' setup at the slow corner, and the
 project's check of the enables reads +1.438 ns at the 130 tap-word gates
 of release 2.0 (run r20). The four chains hold 1,648, 1,648, 1,648 and
 1,647 flops, and the scan shift check passes through each of them.
+
+5 Release 2.1
+=============
+
+The plan for release 2.1 was reviewed against release 2.0's record and
+a rebuild of its layout before the tree stage was changed. Its findings
+are listed in the following table, with the fix that release 2.1 carries
+and the check that covers it.
+
+.. list-table:: Release 2.1
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The skew targets had no usable measure. The 0.65 ns core-clock spread is the timer's with the 5% derates, the tree builder's own figure for the same tree is 0.44 ns, and a perfectly balanced tree at 2.6 to 3.0 ns of insertion already reads 0.26 to 0.30 ns derated. The timer's skew report adds the 0.26 ns uncertainty and counts gate clock pins. Release 1.1's 0.18 ns was the sign-off's figure of another measure.
+     - serious
+     - Skew is the spread of arrivals at register and SRAM clock pins at the slow corner after routing, from the hand-off parasitics and without derates. Gate and divider pins are not sinks. The derated spread is reported beside it, and release 2.0's figures are restated in both measures (run records r20 and r25).
+     - ``make check-clock-tree`` on the routed layout, which fails with one core register three buffers late
+   * - C2
+     - The hold-buffer budget misread the evidence. 555 of release 2.0's 1,963 buffers pad endpoints that already met hold, which no tree removes, and the port delay cells count too.
+     - serious
+     - Padding is a cause of its own. The repair's margin (0.07 ns) is chosen once at the tree stage, the later stages mend only what falls below it, and hold at fast is at least +0.05 ns. The budget of 600 is split into ports 100, skew inside and between domains 300 and padding 200.
+     - ``make hold-buffers`` per stage, cause, mode and clock pair (run records r27 and r28), and the sign-off's hold at fast
+   * - C3
+     - The current check took 1.25 times the higher window's power, the workload's, but the SRAMs draw 25.1 mW in BIST against 9.3 mW in the workload, so the macros' connections and the straps near them would be checked well under their peak.
+     - serious
+     - Both windows are analysed at 1.25 times their power, and each element takes the larger current.
+     - ``make check-current-density`` on both windows, which names the window that sets each layer's worst ratio
+   * - C4
+     - The ``sym_clk`` divider was held among the core sinks, and no target bounded the ``sym_clk`` registers' offset from the core registers, about 1 ns late, although core-to-sym paths are timed and needed hold buffers.
+     - moderate
+     - The divider is taken early like a gate. In the functional mode the ``sym_clk`` registers' mean arrival lies within 0.30 ns of the core registers' mean.
+     - ``make check-clock-tree`` for both clocks, and the hold-buffer count for the core and sym clock pair
+   * - C5
+     - The cut layers' current limits were ambiguous (the LEF's field reads as per area), narrow wires have limits of their own, a grid layer without current data would pass with no figure, and the supply figures counted the pads' 11.1 mW, most of it drawn from IOVDD at 3.3 V.
+     - moderate
+     - Limits from the kit's process specification (SG13G2 Process Specification, section Maximum Current Densities, 11 years at 105 C), per cut for vias, per width above the narrow-line width and per line below it. Cut counts come from the layout, and a grid layer with no element fails. The core supply is about 35 mA, 44 mA at 1.25 times.
+     - ``make check-current-density``, which fails on a via cut to one cut, on a grid with a strap removed and on the grid at five times its power

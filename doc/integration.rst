@@ -352,3 +352,54 @@ window, which now draws more.
      - 42.2 mW
      - 0.48 %, 0.27 %
 
+
+10 Release 2.1
+==============
+
+Release 2.1 is release 2.0's chip with its clock trees built to written
+targets and its supply grid checked for current density. The RTL, the
+function, the ports, the package, the die, the core, the pad ring and
+the pad map are release 2.0's, and the hand-off LEF and pad map are
+byte for byte release 1.1's (``make handoff-unchanged``). The floorplan,
+the grid, the placement of the logic, the spare cells and the scan order
+are release 2.0's. The clock trees, the hold repair and the routing are
+new, so mask assembly takes the whole GDS of release 2.1. The Liberty
+views, SPEF, netlists, SDC and spare-cell map are written again.
+
+The clock insertion seen at the hand-off Liberty's pins changes. The
+next table gives the mean arrival of each clock at its registers, at the
+slow corner with the hand-off parasitics and without derates, in the
+functional mode (run r28).
+
+.. list-table:: Clock arrival at the registers, slow corner
+   :header-rows: 1
+
+   * - Clock
+     - Release 2.0
+     - Release 2.1
+   * - ``core_clk``, registers
+     - 2.557 to 2.857 ns
+     - 2.197 to 2.418 ns
+   * - ``sym_clk`` (from ``core_clk``)
+     - 3.819 to 3.871 ns
+     - 2.106 to 2.137 ns
+   * - ``smp_clk``, sample registers
+     - 2.182 to 2.320 ns
+     - 1.897 to 1.980 ns
+   * - ``ring_clk``
+     - 2.208 to 2.346 ns
+     - 1.820 to 1.924 ns
+
+The eight SRAMs' clock pins are planned 0.45 ns ahead of the core
+registers' mean (1.739 to 1.936 ns), because an SRAM holds its inputs
+about 0.3 ns after its clock edge at the fast corner. The registers that
+read the SRAMs gain that time and the registers that write them lose it.
+
+The I/O supplies feed the twelve outputs on the east side, which switch
+on one edge of ``sym_clk``. For a package model, each east pair of IOVDD
+and IOVSS pads carries seven and five of them into 10 pF, with output
+edges of 1.6 to 1.7 ns at the fast corner and 2.3 to 2.5 ns at the
+typical one, about 16 mA at the peak of each edge at the fast corner,
+197 mA for the east side together. The average current is 2.4 mA on the
+first pair and 0.5 mA on the second. The peak current slope and the
+ground bounce need the package's inductance and are not analysed.

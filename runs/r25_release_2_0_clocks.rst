@@ -26,8 +26,11 @@ check ran from the current working tree with these inputs:
 another build instead would let the flow's content stamps rebuild that
 build's stages, because its stamps hold other paths.
 
-The check fails on release 2.0 at the slow corner. The core clock
-spreads 0.300 ns against a target of 0.25 ns, the sample registers
+The check fails on release 2.0 at the slow corner. Release 2.0 planned
+no SRAM clock offset, so its core figure is the plain spread of all the
+core clock's sinks. The check of release 2.1 counts each SRAM pin at its
+planned offset (run record r28, section 3), which release 2.0 did not
+have. The core clock spreads 0.300 ns against a target of 0.25 ns, the sample registers
 0.138 ns against 0.100 ns, and the ``sym_clk`` registers sit 1.107 ns
 after the core registers against 0.30 ns.
 

@@ -5,16 +5,16 @@ korcula,bench_latency_cycles,22
 korcula,bench_peak_from_ns,111646
 korcula,bench_peak_to_ns,884723
 korcula,bench_symbol_cycles,10
-korcula,cell_area_um2,780422
+korcula,cell_area_um2,757641
 korcula,core_area_um2,2.71894e+06
 korcula,die_area_um2,5.8081e+06
-korcula,excepted_endpoints,2292
+korcula,excepted_endpoints,2288
 korcula,exceptions,20
-korcula,hold_slack_ns,0.083377
+korcula,hold_slack_ns,0.059892
 korcula,max_delays_ns,8.695
 korcula,period_ns,8.695
-korcula,power_mw,53.1835
-korcula,setup_slack_ns,0.930243
+korcula,power_mw,51.807
+korcula,setup_slack_ns,1.19067
 korcula,synth_cells,31372
-korcula,timed_endpoints,88406
-korcula,wire_length_um,2.28629e+06
+korcula,timed_endpoints,88404
+korcula,wire_length_um,2.29952e+06
