@@ -350,16 +350,17 @@ input delay's clock.
 The remaining 35 buffers, all of them padding, lie in smaller pairs, and the
 full table is in the run's output.
 
-3 Against the plan's figures
-============================
+3 Against the architecture's figures
+=====================================
 
 The totals agree: 1,963 buffers, 1,407 (94 and 1,313) at the tree
 stage, 440 after global route and 116 in the ECO. The padding does not.
-The plan's reading, from the logs' "No hold violations found", gives 555
+The reading of Korcula-DFE architecture, section 14, from the logs' "No
+hold violations found", gives 555
 (439 after global route and 116 in the ECO). The reconstruction gives
 653.
 
-* In the ECO all 116 are padding, as in the plan. Their worst endpoints
+* In the ECO all 116 are padding, as in that reading. Their worst endpoints
   had between 0.05 and 0.39 ns of slack before the repair.
 * After global route 412 of the 439 are padding, not all of them. The
   other 27 serve endpoints at -0.001 to -0.097 ns, 21 of them ring
@@ -367,15 +368,15 @@ The plan's reading, from the logs' "No hold violations found", gives 555
   timed them on the router's own global routes, which the open tool's
   global route does not repeat, so small negative slacks here are
   within the difference of the two estimates.
-* At the tree stage the plan counts no padding and the reconstruction
+* At the tree stage that reading counts no padding and the reconstruction
   125. Of these, 29 had less than the repair's hold margin of 0.02 ns
   before it, 55 serve scan inputs (``SCD``) and 51 SRAM pins. The tree
   stage's pre-repair timing is the least certain of the three (section 4).
 
 Against the budgets, 1,963 buffers is more than three times the 600
 allowed. The ports (150) and the skew causes (1,160) are over their
-budgets at the tree stage alone, and the padding is over by the plan's
-reading as well as by this one.
+budgets at the tree stage alone, and the padding is over by the
+architecture's reading as well as by this one.
 
 4 What the reconstruction cannot tell
 =====================================
