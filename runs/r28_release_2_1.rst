@@ -206,9 +206,11 @@ each stage. Release 2.0's counts are those of record r27.
 
 By stage, release 2.1 has 435 at the tree stage (60 port delay cells
 among them), 65 after global route, none in routing and 32 in the ECO.
-The skew cause is mostly the SRAM inputs that the planned SRAM offset leaves
-short and the scan hops between leaves, and the padding is of ends that
-met hold by less than the 0.07 ns margin. Hold at the fast corner is
+Of the 280 for skew, 227 serve SRAM inputs that the planned SRAM offset
+leaves short, 31 the paths to the symbol output ports and 16 registers
+between domains in the capture mode. The padding serves ends that met
+hold by less than the 0.07 ns margin, 93 of them scan inputs and 59 SRAM
+inputs. Hold at the fast corner is
 +0.060 ns by the sign-off, at an SRAM data input in the capture mode.
 
 5 Current density
