@@ -4,7 +4,7 @@
    ------------------------------------------------------------------
 
 ==================================================
-r28 and r29: release 2.1, clock trees to targets
+r28 to r30: release 2.1, clock trees to targets
 ==================================================
 
 Release 2.1 is release 2.0's RTL, function, ports, package, die, core,
@@ -328,6 +328,12 @@ and a drop of 0.45 % on VDD and 0.26 % on VSS. ``make hold-buffers``,
 ran on r28's build after the sign-off. The kit's whole DRC deck
 (``make kit-drc``), with its extra rules and antenna tables, was started
 on r28's GDS and had not finished when this record was written.
+
+Run r30 ran ``make signoff`` in a fresh clone of the release commit
+``5eac42b``, which adds this record, the README and the documents to
+``c6a90ca``, with an empty build folder. It ended with SIGNOFF PASS, 30
+checks passed with the record check 21 of 21, and its final DEF equals
+r28's byte for byte.
 
 The layout of run r28 is that of the trial build from release 2.0's
 spare-cell stage with which the flow was tuned, DEF for DEF, since the

@@ -28,3 +28,4 @@ r26,18b4c39,current-density check,0.930,0.0,0.083,4,0,44229,780422,r26_current_d
 r27,18b4c39,hold-buffer count,0.930,0.0,0.083,4,0,44229,780422,r27_release_2_0_hold.rst
 r28,c6a90ca,whole sign-off,1.191,0.0,0.060,4,0,42102,757641,r28_release_2_1.rst
 r29,c6a90ca,release sign-off,1.191,0.0,0.060,4,0,42102,757641,r28_release_2_1.rst
+r30,5eac42b,whole sign-off,1.191,0.0,0.060,4,0,42102,757641,r28_release_2_1.rst

@@ -23,7 +23,7 @@ routing.*
 
 ## Status
 
-**Release 2.1** is the commit that adds run record r28. It is release
+**Release 2.1** is commit 5eac42b. It is release
 2.0's RTL, function, ports, package, die, core, pad ring and pad map,
 laid out anew from the clock tree stage on, with every mask new. Its
 clock trees are built to the targets in
@@ -43,11 +43,14 @@ SIGNOFF_ARGS=--record` (run r28) passed the project's checks and ended
 with SIGNOFF PASS, 29 checks passed and none pending;
 `signoff run signoff/korcula.toml --release` on that build (run r29)
 ended with SIGNOFF PASS at the release bars, 30 checks passed with the
-record check 21 of 21 and nothing open. The kit's whole DRC deck with
+record check 21 of 21 and nothing open. A fresh clone of the release
+commit itself, 5eac42b, built from empty with `make signoff` (run r30),
+ended with SIGNOFF PASS, 30 checks passed with the record check 21 of 21,
+and its layout equals r28's. The kit's whole DRC deck with
 its extra rules, which the release bars leave out at this size, was
-still running on release 2.1's GDS when this commit was made, so the
-kit-DRC row below is open. CI passes from a fresh clone with an empty
-HOME. Runs r28 and r29 are recorded in
+still running on release 2.1's GDS when the release commit was made, so
+the kit-DRC row below is open. CI passes from a fresh clone with an empty
+HOME. Runs r28 to r30 are recorded in
 [runs/r28_release_2_1.rst](runs/r28_release_2_1.rst), and release 2.0's
 clock network, current density and hold repair, the before tables, in
 records [r25](runs/r25_release_2_0_clocks.rst),
