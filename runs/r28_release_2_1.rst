@@ -326,8 +326,17 @@ extra rules were not run, since the release has over 10,000 cells.
 and a drop of 0.45 % on VDD and 0.26 % on VSS. ``make hold-buffers``,
 ``make check-current-density`` and ``make check-current-density-fails``
 ran on r28's build after the sign-off. The kit's whole DRC deck
-(``make kit-drc``), with its extra rules and antenna tables, was started
-on r28's GDS and had not finished when this record was written.
+(``make kit-drc``), with its extra rules and antenna tables, ran on
+r28's GDS in 157 minutes (9,409 s) and found 7,448 markers, every one
+inside the kit's own cells and none outside, the same count as on
+release 2.0's GDS (record r20). They are the SRAMs' Metal1 pins off the
+5 nm grid (6,144) and recommended pad rules of the pad cells and bond
+pads.
+
+.. code-block:: text
+
+   KLayout DRC run for maximum ruleSet completed in 9403.62 seconds
+   drc_markers: 1 report databases, 7448 markers inside kit cells, 0 outside
 
 Run r30 ran ``make signoff`` in a fresh clone of the release commit
 ``5eac42b``, which adds this record, the README and the documents to

@@ -47,9 +47,9 @@ record check 21 of 21 and nothing open. A fresh clone of the release
 commit itself, 5eac42b, built from empty with `make signoff` (run r30),
 ended with SIGNOFF PASS, 30 checks passed with the record check 21 of 21,
 and its layout equals r28's. The kit's whole DRC deck with
-its extra rules, which the release bars leave out at this size, was
-still running on release 2.1's GDS when the release commit was made, so
-the kit-DRC row below is open. CI passes from a fresh clone with an empty
+its extra rules and antenna tables, which the release bars leave out at
+this size, found 7,448 markers on release 2.1's GDS, every one inside
+the kit's own cells and none outside (157 minutes), as on release 2.0. CI passes from a fresh clone with an empty
 HOME. Runs r28 to r30 are recorded in
 [runs/r28_release_2_1.rst](runs/r28_release_2_1.rst), and release 2.0's
 clock network, current density and hold repair, the before tables, in
@@ -76,7 +76,7 @@ release 2.1's own design targets.
 | Starting utilization in the same core | | 51.78% | 51.78% (own check) | |
 | Hand-off LEF and pad map | release 1.1's, byte for byte | equal | equal (`make handoff-unchanged`) | met |
 | Antenna | 0 | 0 | 0 | met |
-| DRC on the GDS with fill | 0 | 0; the kit's whole deck: 0 markers outside the kit's own cells | 0 (sign-off); the kit's whole deck not finished yet | open |
+| DRC on the GDS with fill | 0 | 0; the kit's whole deck: 0 markers outside the kit's own cells | 0 (sign-off); the kit's whole deck with its extra rules and antenna tables: 0 markers outside the kit's own cells (`make kit-drc`) | met |
 | LVS | 0 errors | pass | pass | met |
 | Equivalence of the final netlist to the RTL | every compare point proved | 2,426 of 2,426 | 2,426 of 2,426 (own equivalence check); the sign-off's rtl check leaves 119 of 21,495 to random cycles | open in part |
 | Bench, BIST and scan shift on the final netlist | pass | pass | every bench run, BIST included, on the RTL and the final netlist (bench and gatesim checks); scan shift through all four chains, 33,053 checks (own check) | met |
