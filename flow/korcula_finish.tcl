@@ -38,4 +38,8 @@ foreach inst [$block getInsts] {
 }
 puts "korcula: $fillers filler cells"
 
-save_stage final
+if {[info exists ::env(KORCULA_FINISH_NAME)]} {
+  save_stage $::env(KORCULA_FINISH_NAME)
+} else {
+  save_stage final
+}

@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import json
 import math
 import os
 import re
@@ -248,8 +249,9 @@ def parse_net_routing(text, def_vias, lef_vias):
     # Wires as (layer, x0, y0, x1, y1, width, shape) boxes and vias as placed via records.
     wires = []
     vias = []
-    routing = text[text.index("+ ROUTED"):] if "+ ROUTED" in text else ""
-    for chunk in re.split(r"\+ ROUTED |\bNEW ", routing):
+    start = re.search(r"\+ (ROUTED|FIXED|COVER) ", text)
+    routing = text[start.start():] if start else ""
+    for chunk in re.split(r"\+ (?:ROUTED|FIXED|COVER) |\bNEW ", routing):
         chunk = chunk.strip()
         if not chunk:
             continue
@@ -334,15 +336,59 @@ def pad_side(box):
 
 
 def strap_side(box):
-    if box[0] < PAD_ROW_NM:
-        return "west"
-    if box[2] > DIE_NM - PAD_ROW_NM:
-        return "east"
-    if box[1] < PAD_ROW_NM:
-        return "south"
-    if box[3] > DIE_NM - PAD_ROW_NM:
-        return "north"
-    return None
+    # The side whose pad row the shape reaches deepest into, if any.
+    depths = {"west": PAD_ROW_NM - box[0], "east": box[2] - (DIE_NM - PAD_ROW_NM),
+              "south": PAD_ROW_NM - box[1], "north": box[3] - (DIE_NM - PAD_ROW_NM)}
+    side = max(depths, key=depths.get)
+    return side if depths[side] > 0 else None
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def rail_shapes(shapes, side, pad_box):
+    # The pad cell's core rails on the top metals: the shapes of its supply
+    # pin in the 45 um of the cell next to the core, not its bond pad port.
+    rails = []
+    for layer, box in shapes:
+        if layer not in ("TopMetal1", "TopMetal2"):
+            continue
+        middle_x, middle_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        depth = {"north": middle_y - pad_box[1], "south": pad_box[3] - middle_y,
+                 "west": pad_box[2] - middle_x, "east": middle_x - pad_box[0]}[side]
+        if depth < 45000:
+            rails.append((layer, box))
+    return rails
+
+
+def landed_straps(index, straps, top_vias, side, pad_box, rails):
+    # Straps over the pad cell along its row that reach one of its rails,
+    # on the rail's own layer (no cut) or through TopVia2 arrays.
+    along = (0, 2) if side in ("north", "south") else (1, 3)
+    found = []
+    for number in sorted(straps):
+        layer, box, kind, label, width_nm = index.shapes[number]
+        if not (box[along[0]] < pad_box[along[1]] and pad_box[along[0]] < box[along[1]]):
+            continue
+        if any(rail_layer == layer and overlaps(box, rail_box) for rail_layer, rail_box in rails):
+            found.append((layer, width_nm / 1000.0, 0))
+            continue
+        cuts = 0
+        for via in top_vias:
+            if layer not in (via["bottom"], via["top"]):
+                continue
+            strap_end, rail_end = ("top", "bottom") if layer == via["top"] else ("bottom", "top")
+            strap_box = via[strap_end + "_box"]
+            rail_box = via[rail_end + "_box"]
+            strap_box = (via["x"] + strap_box[0], via["y"] + strap_box[1], via["x"] + strap_box[2], via["y"] + strap_box[3])
+            rail_box = (via["x"] + rail_box[0], via["y"] + rail_box[1], via["x"] + rail_box[2], via["y"] + rail_box[3])
+            if overlaps(strap_box, box) and any(rail_layer == via[rail_end] and overlaps(rail_box, shape)
+                                                for rail_layer, shape in rails):
+                cuts += via["cuts"]
+        if cuts:
+            found.append((layer, width_nm / 1000.0, cuts))
+    return found
 
 
 def drawn_width(shape, a=None, b=None):
@@ -384,6 +430,56 @@ def read_currents(path):
     if not currents:
         raise CheckError(f"{path} holds no resistor")
     return currents
+
+
+NOMINAL_V = 1.2
+
+
+def read_voltages(path, net):
+    # The worst node of a drop analysis' node voltages: the lowest on VDD,
+    # the highest on VSS.
+    if not os.path.isfile(path):
+        raise CheckError(f"no voltage data {path}")
+    worst = None
+    with open(path) as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+            raise CheckError(f"{path} does not start with the voltage table's header")
+        for number, row in enumerate(reader, start=2):
+            if len(row) != 6:
+                raise CheckError(f"{path} line {number} is not a node")
+            try:
+                volts = float(row[5])
+                x, y = float(row[3]), float(row[4])
+            except ValueError:
+                raise CheckError(f"{path} line {number} does not parse")
+            drop = NOMINAL_V - volts if net == "VDD" else volts
+            if worst is None or drop > worst[0]:
+                worst = (drop, row[0].replace("\\", ""), x, y)
+    if worst is None:
+        raise CheckError(f"{path} holds no node")
+    return worst
+
+
+def signoff_drop(folder, net):
+    # The sign-off's own drop in percent, from the first figure of the text
+    # of item drop/NET under checks.ir.items in report.json beside the ir folder.
+    path = os.path.join(os.path.dirname(os.path.normpath(folder)), "report.json")
+    if not os.path.isfile(path):
+        return None, "no report.json"
+    try:
+        report = json.load(open(path))
+    except ValueError:
+        raise CheckError(f"{path} does not parse")
+    items = report.get("checks", {}).get("ir", {}).get("items", [])
+    for item in items:
+        if item.get("name") == f"drop/{net}":
+            match = re.match(r"\s*([\d.]+) %", item.get("text", ""))
+            if not match:
+                raise CheckError(f"{path} drop/{net} has no percentage: {item.get('text')!r}")
+            return float(match.group(1)), ""
+    return None, "not in report.json"
 
 
 # ------------------------------------------------------------------ mapping
@@ -483,6 +579,10 @@ def main():
     parser.add_argument("--io-lib", action="append", default=[], help="CORNER=LIBERTY of the pads")
     parser.add_argument("--report")
     parser.add_argument("--vias", help="table of every grid via with its current")
+    parser.add_argument("--strapped-pads", type=int, help="core supply pads with a strap of their own net, at least")
+    parser.add_argument("--pad-share", type=float, help="each pad's current over its net's mean, at least")
+    parser.add_argument("--largest-pad", action="append", default=[], help="WINDOW=MA, no pad above")
+    parser.add_argument("--drop-limit", action="append", default=[], help="WINDOW:NET=PERCENT, worst drop at most")
     args = parser.parse_args()
 
     lines = []
@@ -525,19 +625,47 @@ def run(args, say, failures):
         say(f"  {layer:<10} {ours:6.2f} {unit}{narrow:<36}  LEF {note}")
     say()
 
-    components, def_vias, net_texts = read_def(args.def_file)
-
     windows = []
     for item in args.window:
         if "=" not in item:
             raise CheckError(f"window {item} is not NAME=FOLDER")
         name, folder = item.split("=", 1)
         windows.append((name, folder))
+    window_names = [name for name, _ in windows]
+
+    # design targets
+    largest_pad = {}
+    for item in args.largest_pad:
+        match = re.fullmatch(r"([^=]+)=([\d.]+)", item)
+        if not match or match.group(1) not in window_names:
+            raise CheckError(f"--largest-pad {item} is not WINDOW=MA of a window")
+        largest_pad[match.group(1)] = float(match.group(2))
+    drop_limit = {}
+    for item in args.drop_limit:
+        match = re.fullmatch(r"([^:=]+):(VDD|VSS)=([\d.]+)", item)
+        if not match or match.group(1) not in window_names:
+            raise CheckError(f"--drop-limit {item} is not WINDOW:NET=PERCENT of a window")
+        drop_limit[(match.group(1), match.group(2))] = float(match.group(3))
+
+    # worst static drop of each window
+    drops = []
+    for name, folder in windows:
+        for net in ("VDD", "VSS"):
+            drop, instance, x, y = read_voltages(os.path.join(folder, f"{net}.voltage.csv"), net)
+            figure, note = signoff_drop(folder, net)
+            drops.append((name, net, drop / NOMINAL_V * 100, drop * 1000, instance, x, y, figure, note))
+
+    components, def_vias, net_texts = read_def(args.def_file)
+    corners = {instance: place_rect(("", 0, 0, *macros[master]["size"]), orient, at, macros[master]["size"], (0, 0))
+               for instance, (master, at, orient) in components.items() if instance.startswith("IO_CORNER_")}
+    if len(corners) != 4:
+        raise CheckError(f"{len(corners)} corner cells IO_CORNER_* in the DEF, 4 expected")
 
     grand = {"wire": {}, "via": {}}
     grid_layers = set()
     pad_rows = []
     side_rows = []
+    corner_rows = []
     sram_rows = []
     for net in ("VDD", "VSS"):
         say(f"Net {net}")
@@ -671,6 +799,15 @@ def run(args, say, failures):
         if unused:
             say(f"  {len(unused)} vias of the layout carry no resistor of the current data (no current through them)")
 
+        # straps: stripes that reach into the pad row
+        straps = {}
+        for number, (layer, box, kind, label, width_nm) in enumerate(index.shapes):
+            if kind == "wire" and label.startswith("stripe"):
+                side = strap_side(box)
+                if side is not None:
+                    straps[number] = side
+        top_vias = [via for via in vias if via["cut"] == "TopVia2"]
+
         # supply pads
         for instance, (master, at, orient) in sorted(components.items()):
             if master != {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss"}[net]:
@@ -703,22 +840,25 @@ def run(args, say, failures):
                         for w, table in enumerate(per_window):
                             pad_amps[w] += table.get(key, 0.0) * args.scale
 
-            pad_rows.append((net, instance, pad_side(pad_box), [a * 1000 for a in pad_amps],
-                             max((element[5] for element in link), default=0.0), modeled))
+            side = pad_side(pad_box)
+            rails = rail_shapes(pin_shapes[(instance, net.lower())], side, pad_box)
+            if not rails:
+                raise CheckError(f"supply pad {instance} has no {net.lower()} rail on the top metals")
+            landed = landed_straps(index, straps, top_vias, side, pad_box, rails)
+            pad_rows.append((net, instance, side, [a * 1000 for a in pad_amps],
+                             max((element[5] for element in link), default=0.0), modeled, landed))
 
         # straps from the pad ring's rails to the core ring, by side
-        strap_best = {}
+        strap_best = {number: [side, index.shapes[number][0], index.shapes[number][4], [0.0] * len(windows), 0.0, False]
+                      for number, side in straps.items()}
         for key, (layer, shape, width, amps, worst, ratio) in wire_elements.items():
-            layer_, box, kind, label, _ = index.shapes[shape]
-            if kind != "wire" or not label.startswith("stripe"):
+            record = strap_best.get(shape)
+            if record is None:
                 continue
-            side = strap_side(box)
-            if side is None:
-                continue
-            record = strap_best.setdefault(shape, [side, layer, width, [0.0] * len(windows), 0.0])
             for w in range(len(windows)):
                 record[3][w] = max(record[3][w], amps[w])
             record[4] = max(record[4], ratio)
+            record[5] = True
         rail_worst = defaultdict(float)
         for key, (layer, shape, width, amps, worst, ratio) in wire_elements.items():
             layer_, box, kind, label, _ = index.shapes[shape]
@@ -733,9 +873,27 @@ def run(args, say, failures):
                 widths[record[1]].append(record[2] / 1000.0)
             text = ", ".join(f"{layer} {len(values)} x {'/'.join(sorted({f'{v:g}' for v in values}))} um"
                              for layer, values in sorted(widths.items()))
+            idle = sum(1 for record in members if not record[5])
+            if idle:
+                text += f" ({idle} carry no resistor of the current data)"
             side_rows.append((net, side, len(members), capacity, [sum(r[3][w] for r in members) * 1000
                               for w in range(len(windows))], max((r[4] for r in members), default=0.0), text,
                               rail_worst[side]))
+
+        # corner cells
+        corner_best = {instance: [0, [0.0] * len(windows), None] for instance in corners}
+        for key, (layer, shape, width, amps, worst, ratio) in wire_elements.items():
+            for instance, box in corners.items():
+                if any(box[0] - TOLERANCE_NM <= x <= box[2] + TOLERANCE_NM and box[1] - TOLERANCE_NM <= y <= box[3] + TOLERANCE_NM
+                       for x, y in ((key[1], key[2]), (key[4], key[5]))):
+                    record = corner_best[instance]
+                    record[0] += 1
+                    if record[2] is None or max(amps) > max(record[1]):
+                        record[2] = layer
+                    record[1] = [max(a, b) for a, b in zip(record[1], amps)]
+        for instance in sorted(corner_best):
+            count, amps, layer = corner_best[instance]
+            corner_rows.append((net, instance, count, [a * 1000 for a in amps], layer))
 
         # SRAM supply pins
         for (instance, pin), shapes in sorted(pin_shapes.items()):
@@ -800,14 +958,26 @@ def run(args, say, failures):
     say("Core supply pads: the current leaving each bond pad, and the worst ratio of the resistors that "
         "join the bond pad to the pad cell. The pad cell's own path from its bond pad port to its rails is a "
         "short in the drop analysis and carries the pad's whole current.")
-    say(f"{'pad':<20} {'side':<6} " + " ".join(f"{name + ' mA':>12}" for name, _ in windows) + f" {'bond link':>9}")
-    for net, instance, side, amps, link_worst, modeled in pad_rows:
-        say(f"{instance:<20} {side:<6} " + " ".join(f"{a:12.3f}" for a in amps) + f" {link_worst:9.4f}{modeled}")
+    say("Beside each window's current, x mean is the pad's share of the mean of its net's pads in that window. "
+        "The straps are those of the pad's net over the pad cell that reach its rail: layer, width and the "
+        "TopVia2 cuts where the strap lands (0 on the rail's own layer).")
+    means = {}
+    for net in ("VDD", "VSS"):
+        members = [row for row in pad_rows if row[0] == net]
+        means[net] = [sum(row[3][w] for row in members) / len(members) if members else 0.0 for w in range(len(windows))]
+    say(f"{'pad':<20} {'side':<6} " + " ".join(f"{name + ' mA':>12} {'x mean':>6}" for name, _ in windows)
+        + f" {'bond link':>9}  straps")
+    for net, instance, side, amps, link_worst, modeled, landed in pad_rows:
+        shares = [a / mean if mean else 0.0 for a, mean in zip(amps, means[net])]
+        strap_text = ", ".join(f"{layer} {width:g} um {cuts} cuts" for layer, width, cuts in landed) or "none"
+        say(f"{instance:<20} {side:<6} " + " ".join(f"{a:12.3f} {s:6.3f}" for a, s in zip(amps, shares))
+            + f" {link_worst:9.4f}  {strap_text}{modeled}")
         if link_worst > 1.0:
             failures.append(f"pad {instance} bond link {link_worst:.4f}")
     for net in ("VDD", "VSS"):
         totals = [sum(row[3][w] for row in pad_rows if row[0] == net) for w in range(len(windows))]
         say(f"  {net} total of the pads: " + ", ".join(f"{name} {total:.3f} mA" for (name, _), total in zip(windows, totals)))
+        say(f"  {net} mean of the pads:  " + ", ".join(f"{name} {mean:.3f} mA" for (name, _), mean in zip(windows, means[net])))
     say()
     say("Pad ring to core ring: the pad cells' rails carry each pad's current along the pad ring to the straps "
         "that cross to the core ring. A side's pads are set against its straps' summed limit, and the worst "
@@ -824,6 +994,24 @@ def run(args, say, failures):
         if max(ratio, strap_worst, rail) > 1.0:
             failures.append(f"{net} {side} pad connection ratio {max(ratio, strap_worst, rail):.4f}")
             say(f"FAIL pad connection {net} {side} {max(ratio, strap_worst, rail):.4f}")
+    say()
+
+    say("Corner cells: the largest current of the resistors with an end in each corner cell, which carry "
+        "the pad ring's rails round the corner.")
+    say(f"{'corner':<26} {'net':<4} {'elements':>8} " + " ".join(f"{name + ' mA':>12}" for name, _ in windows)
+        + "  largest on")
+    for net, instance, count, amps, layer in corner_rows:
+        say(f"{instance:<26} {net:<4} {count:>8} " + " ".join(f"{a:12.3f}" for a in amps) + f"  {layer or '-'}")
+    say()
+
+    say(f"Static drop: the worst node of each window's NET.voltage.csv, below {NOMINAL_V:g} V on VDD and above "
+        f"0 V on VSS, in percent of {NOMINAL_V:g} V and not scaled. The sign-off's figure is the first figure of "
+        "the text of item drop/NET under checks.ir.items in the window's report.json.")
+    say(f"{'window':<10} {'net':<4} {'drop %':>7} {'drop mV':>8} {'sign-off %':>10}  worst node")
+    for name, net, percent, millivolts, instance, x, y, figure, note in drops:
+        figure_text = f"{figure:10.3f}" if figure is not None else f"{'none':>10}"
+        say(f"{name:<10} {net:<4} {percent:7.3f} {millivolts:8.3f} {figure_text}  {instance} ({x:.3f}, {y:.3f})"
+            + (f"  ({note})" if note else ""))
     say()
 
     say("SRAM supply pins: the Via4 arrays on each pin's Metal4 strips, their current and their limit.")
@@ -853,6 +1041,46 @@ def run(args, say, failures):
     if len([row for row in pad_rows]) != 12:
         say(f"FAIL pads {len(pad_rows)} core supply pads found, 12 expected")
         failures.append("pad count")
+
+    # design targets
+    if args.strapped_pads is not None:
+        bare = [row[1] for row in pad_rows if not row[6]]
+        strapped = len(pad_rows) - len(bare)
+        wanted = "" if args.strapped_pads == len(pad_rows) else f", at least {args.strapped_pads} required"
+        if strapped < args.strapped_pads:
+            say(f"FAIL pads strapped {strapped} of {len(pad_rows)}: {', '.join(bare)}{wanted}")
+            failures.append(f"pads strapped {strapped}")
+        else:
+            say(f"PASS pads strapped {strapped} of {len(pad_rows)}{wanted}")
+    if args.pad_share is not None:
+        low = 0
+        for net, instance, side, amps, *_ in pad_rows:
+            for w, (name, _) in enumerate(windows):
+                share = amps[w] / means[net][w] if means[net][w] else 0.0
+                if round(share, 3) < args.pad_share:
+                    say(f"FAIL pad share {instance} {name} {amps[w]:.3f} mA is {share:.3f} of the {net} mean "
+                        f"{means[net][w]:.3f} mA, at least {args.pad_share:g}")
+                    failures.append(f"pad share {instance} {name}")
+                    low += 1
+        if not low:
+            say(f"PASS pad share: every pad at least {args.pad_share:g} of its net's mean in every window")
+    for w, (name, _) in enumerate(windows):
+        if name not in largest_pad:
+            continue
+        over = sorted((row for row in pad_rows if round(row[3][w], 3) > largest_pad[name]), key=lambda row: -row[3][w])
+        for net, instance, side, amps, *_ in over:
+            say(f"FAIL largest pad {name} {instance} {amps[w]:.3f} mA, at most {largest_pad[name]:g}")
+            failures.append(f"largest pad {name} {instance}")
+        if pad_rows and not over:
+            net, instance, side, amps, *_ = max(pad_rows, key=lambda row: row[3][w])
+            say(f"PASS largest pad {name} {instance} {amps[w]:.3f} mA, at most {largest_pad[name]:g}")
+    for name, net, percent, *_ in drops:
+        if (name, net) not in drop_limit:
+            continue
+        verdict = "FAIL" if round(percent, 3) > drop_limit[(name, net)] else "PASS"
+        say(f"{verdict} drop {name} {net} {percent:.3f} %, at most {drop_limit[(name, net)]:g}")
+        if verdict == "FAIL":
+            failures.append(f"drop {name} {net}")
     if failures:
         say(f"FAIL current density: {len(failures)} failure(s)")
     else:

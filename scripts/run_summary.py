@@ -2,11 +2,11 @@
 # ------------------------------------------------------------------
 # run_summary.py  Worst paths and clock figures for a run record
 # ------------------------------------------------------------------
-"""Prints, as reStructuredText, the worst setup path at the slow corner and
-the worst hold path at the fast corner of each mode from the sign-off's
-timing reports, and each clock's insertion delay and skew from the
-layout's own clock reports. Exits 1 when a report is missing or holds no
-path."""
+"""Prints, as reStructuredText, the worst setup and hold paths of each
+mode from the sign-off's timing reports (setup at the slow corner and
+hold at the fast one, or both at both corners), and each clock's
+insertion delay and skew from the layout's own clock reports. Exits 1
+when a report is missing or holds no path."""
 
 import argparse
 import re
@@ -15,6 +15,7 @@ from pathlib import Path
 
 MODES = ["func", "mbist", "shift", "capture"]
 CORNERS = {"setup": "slow_1p08V_125C", "hold": "fast_1p32V_m40C"}
+BOTH_CORNERS = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 DELAY_LINES = 4
 
 PIN_LINE = re.compile(r"^\s*(?:\d+\s+[\d.]+\s+)?([\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([\^v])\s+(\S+)\s+\((\S+)\)")
@@ -75,12 +76,12 @@ def clock_figures(report):
     return figures
 
 
-def path_table(kind, signoff):
-    print(f".. list-table:: Worst {kind} path of each mode at the {CORNERS[kind]} corner")
+def path_table(kind, signoff, corner):
+    print(f".. list-table:: Worst {kind} path of each mode at the {corner} corner")
     print("   :header-rows: 1\n")
     print("   * - Mode\n     - Startpoint\n     - Endpoint\n     - Largest delays (ns)\n     - Slack (ns)")
     for mode in MODES:
-        start, end, group, slack, lines = worst(signoff / "timing" / mode / CORNERS[kind] / f"{kind}.rpt")
+        start, end, group, slack, lines = worst(signoff / "timing" / mode / corner / f"{kind}.rpt")
         largest = sorted(lines, key=lambda line: -line[0])[:DELAY_LINES]
         delays = ", ".join(f"{cell} {delay:.3f}" for delay, pin, cell in largest)
         print(f"   * - ``{mode}``\n     - ``{start}``\n     - ``{end}`` ({group})\n     - {delays}\n     - {slack:+.3f}")
@@ -90,11 +91,15 @@ def path_table(kind, signoff):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("signoff", type=Path, help="the sign-off run's output folder")
-    parser.add_argument("layout", type=Path, help="the layout's folder, which holds its clock latency reports")
+    parser.add_argument("layout", type=Path, nargs="?", help="the layout's folder, which holds its clock latency reports")
+    parser.add_argument("--both-corners", action="store_true", help="setup and hold at the slow and the fast corner")
     args = parser.parse_args()
     try:
-        path_table("setup", args.signoff)
-        path_table("hold", args.signoff)
+        for kind in ("setup", "hold"):
+            for corner in (BOTH_CORNERS if args.both_corners else [CORNERS[kind]]):
+                path_table(kind, args.signoff, corner)
+        if args.layout is None:
+            return
         print(".. list-table:: Insertion delay and skew of each clock's rising edge, routed layout")
         print("   :header-rows: 1\n")
         print("   * - Clock\n     - Corner\n     - Insertion min (ns)\n     - Insertion max (ns)\n     - Skew (ns)")
