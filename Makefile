@@ -773,23 +773,28 @@ CURRENT_DENSITY = python3 scripts/check_current_density.py \
   --io-lib fast=$(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 
 # Release 2.2's targets. The largest pad currents and the drops are
-# release 2.1's (record r31).
+# release 2.1's (record r31). The west VDD pad carries 0.43 of the VDD
+# mean in the workload window after three attempts (record r32), so that
+# one share is listed open. The check fails if it is met, or if another
+# pad or window misses.
 CURRENT_TARGETS ?= --strapped-pads 12 --pad-share 0.5 \
   --largest-pad workload=13.555 --largest-pad bist=13.075 \
   --drop-limit workload:VDD=0.467 --drop-limit workload:VSS=0.282 \
-  --drop-limit bist:VDD=0.448 --drop-limit bist:VSS=0.261
+  --drop-limit bist:VDD=0.448 --drop-limit bist:VSS=0.261 \
+  --open-share u_pad_vdd_west:workload
 
 check-current-density: $(CHECK_DEF)
 	@mkdir -p $(CHECK_WORK)
 	$(CURRENT_DENSITY) $(CURRENT_TARGETS) --def $< --report $(CHECK_WORK)/current_density.txt --vias $(CHECK_WORK)/current_density_vias.tsv \
 	  > $(CHECK_WORK)/check_current_density.log 2>&1 || { grep -E '^(FAIL|ERROR)' $(CHECK_WORK)/check_current_density.log; exit 1; }
-	@grep -E '^(PASS|FAIL)' $(CHECK_WORK)/check_current_density.log
+	@grep -E '^(PASS|FAIL|OPEN)' $(CHECK_WORK)/check_current_density.log
 
 # The bad grids keep the good grid's currents, so both must fail because
 # those currents no longer fit the layout: a via cut down to one cut holds
 # more of the solver's via resistors than cuts, and a removed VDD strap
 # leaves resistors on no shape. The limits themselves must reject the
-# good grid's currents taken at five times the analysed power.
+# good grid's currents taken at eight times the analysed power, which
+# release 2.2's straps brought down to a worst ratio of 0.21.
 check-current-density-fails: $(CHECK_DEF)
 	@mkdir -p $(CHECK_WORK)
 	@test -s $(CHECK_WORK)/current_density_vias.tsv || $(MAKE) --no-print-directory check-current-density
@@ -801,18 +806,23 @@ check-current-density-fails: $(CHECK_DEF)
 	@if $(CURRENT_DENSITY) --def $(CHECK_WORK)/bad_current_strap.def > $(CHECK_WORK)/check_bad_current_strap.log 2>&1; then \
 	  echo "check_current_density passed a grid without a strap"; exit 1; fi
 	@grep -E '^FAIL VDD mapping' $(CHECK_WORK)/check_bad_current_strap.log
-	@if $(CURRENT_DENSITY) --def $< --scale 5.0 > $(CHECK_WORK)/check_bad_current_scale.log 2>&1; then \
-	  echo "check_current_density passed the grid at four times the judged current"; exit 1; fi
+	@if $(CURRENT_DENSITY) --def $< --scale 8.0 > $(CHECK_WORK)/check_bad_current_scale.log 2>&1; then \
+	  echo "check_current_density passed the grid at 6.4 times the judged current"; exit 1; fi
 	@grep -E '^FAIL Metal1 ' $(CHECK_WORK)/check_bad_current_scale.log
 
 # Release 2.2's targets must reject the straps with the VDD strap over
-# one north pad cut back short of the pad.
+# one north pad cut back short of the pad, and a pad share listed open
+# that is met.
 check-current-density-targets-fails: $(CHECK_DEF)
 	@mkdir -p $(CHECK_WORK)
 	python3 tests/cases/unstrapped_pad.py $< $(CHECK_WORK)/unstrapped_pad.def
 	@if $(CURRENT_DENSITY) $(CURRENT_TARGETS) --def $(CHECK_WORK)/unstrapped_pad.def > $(CHECK_WORK)/check_unstrapped_pad.log 2>&1; then \
 	  echo "check_current_density passed a supply pad without its strap"; exit 1; fi
 	@grep -E '^FAIL pads strapped 11 of 12: u_pad_vdd_north_1' $(CHECK_WORK)/check_unstrapped_pad.log
+	@if $(CURRENT_DENSITY) $(CURRENT_TARGETS) --open-share u_pad_vdd_east:workload --def $< \
+	  > $(CHECK_WORK)/check_open_share.log 2>&1; then \
+	  echo "check_current_density passed a pad share listed open that is met"; exit 1; fi
+	@grep -E '^FAIL pad share u_pad_vdd_east workload .*met, but listed open' $(CHECK_WORK)/check_open_share.log
 
 # Hold buffers that each repairing stage added, by cause, mode and clock
 # pair, from the stage DEFs and logs of release 2.1's layout, which

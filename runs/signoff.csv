@@ -10,10 +10,10 @@ korcula,core_area_um2,2.71894e+06
 korcula,die_area_um2,5.8081e+06
 korcula,excepted_endpoints,2288
 korcula,exceptions,20
-korcula,hold_slack_ns,0.059892
+korcula,hold_slack_ns,0.059891
 korcula,max_delays_ns,8.695
 korcula,period_ns,8.695
-korcula,power_mw,51.807
+korcula,power_mw,51.8073
 korcula,setup_slack_ns,1.19067
 korcula,synth_cells,31372
 korcula,timed_endpoints,88404

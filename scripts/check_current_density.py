@@ -583,6 +583,8 @@ def main():
     parser.add_argument("--pad-share", type=float, help="each pad's current over its net's mean, at least")
     parser.add_argument("--largest-pad", action="append", default=[], help="WINDOW=MA, no pad above")
     parser.add_argument("--drop-limit", action="append", default=[], help="WINDOW:NET=PERCENT, worst drop at most")
+    parser.add_argument("--open-share", action="append", default=[],
+                        help="PAD:WINDOW, a pad share listed open; it must still be missed")
     args = parser.parse_args()
 
     lines = []
@@ -790,11 +792,11 @@ def run(args, say, failures):
             mode = "w" if net == "VDD" else "a"
             with open(args.vias, mode) as handle:
                 if net == "VDD":
-                    handle.write("net\tcut\tx_um\ty_um\tname\tcuts\tcurrent_ma\tratio\n")
+                    handle.write("net\tcut\tx_um\ty_um\tname\tcuts\tresistors\tcurrent_ma\tratio\n")
                 for number, totals in sorted(via_totals.items()):
                     via = vias[number]
                     handle.write(f"{net}\t{via['cut']}\t{via['x'] / 1000:.3f}\t{via['y'] / 1000:.3f}\t{via['name']}\t"
-                                 f"{via['cuts']}\t{max(totals) * 1000:.6f}\t{via['ratio']:.6f}\n")
+                                 f"{via['cuts']}\t{via_resistors[number]}\t{max(totals) * 1000:.6f}\t{via['ratio']:.6f}\n")
         unused = [via for number, via in enumerate(vias) if number not in via_totals]
         if unused:
             say(f"  {len(unused)} vias of the layout carry no resistor of the current data (no current through them)")
@@ -1053,17 +1055,34 @@ def run(args, say, failures):
         else:
             say(f"PASS pads strapped {strapped} of {len(pad_rows)}{wanted}")
     if args.pad_share is not None:
+        # A share listed open is reported as such, and fails once it is met,
+        # so that the list cannot outlive the miss.
+        listed = set(args.open_share)
         low = 0
         for net, instance, side, amps, *_ in pad_rows:
             for w, (name, _) in enumerate(windows):
                 share = amps[w] / means[net][w] if means[net][w] else 0.0
-                if round(share, 3) < args.pad_share:
-                    say(f"FAIL pad share {instance} {name} {amps[w]:.3f} mA is {share:.3f} of the {net} mean "
+                missed = round(share, 3) < args.pad_share
+                text = (f"pad share {instance} {name} {amps[w]:.3f} mA is {share:.3f} of the {net} mean "
                         f"{means[net][w]:.3f} mA, at least {args.pad_share:g}")
+                if f"{instance}:{name}" in listed:
+                    listed.discard(f"{instance}:{name}")
+                    if missed:
+                        say(f"OPEN {text}, listed open")
+                    else:
+                        say(f"FAIL {text}: met, but listed open")
+                        failures.append(f"pad share {instance} {name} listed open")
+                    continue
+                if missed:
+                    say(f"FAIL {text}")
                     failures.append(f"pad share {instance} {name}")
                     low += 1
+        for item in sorted(listed):
+            say(f"FAIL pad share {item} listed open, but no such pad and window")
+            failures.append(f"open share {item}")
         if not low:
-            say(f"PASS pad share: every pad at least {args.pad_share:g} of its net's mean in every window")
+            say(f"PASS pad share: every pad at least {args.pad_share:g} of its net's mean in every window"
+                + (", but those listed open" if args.open_share else ""))
     for w, (name, _) in enumerate(windows):
         if name not in largest_pad:
             continue

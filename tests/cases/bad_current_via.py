@@ -5,9 +5,10 @@
 #
 # bad_current_via.py GOOD_DEF VIA_TABLE BAD_DEF
 # Takes the via of the check's via table with the highest ratio of
-# current per cut to its limit, among Via1 to TopVia2, and gives that
-# one via a single cut in a copy of the DEF. The currents stay those of
-# the good grid.
+# current per cut to its limit, among Via1 to TopVia2 and the vias that
+# the current data models with two or more resistors, and gives that one
+# via a single cut in a copy of the DEF. The currents stay those of the
+# good grid.
 
 import csv
 import re
@@ -19,13 +20,13 @@ good_def, via_table, bad_def = sys.argv[1:4]
 worst = None
 with open(via_table) as handle:
     for row in csv.DictReader(handle, delimiter="\t"):
-        if int(row["cuts"]) < 2:
+        if int(row["cuts"]) < 2 or int(row["resistors"]) < 2:
             continue
         ratio = float(row["ratio"])
         if worst is None or ratio > worst[0]:
             worst = (ratio, row)
 if worst is None:
-    sys.exit(f"no via of two or more cuts in {via_table}")
+    sys.exit(f"no via of two or more cuts and resistors in {via_table}")
 ratio, row = worst
 via_name = row["name"]
 x, y = round(float(row["x_um"]) * 1000), round(float(row["y_um"]) * 1000)
