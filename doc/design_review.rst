@@ -258,3 +258,52 @@ and the check that covers it.
      - moderate
      - Limits from the kit's process specification (SG13G2 Process Specification, section Maximum Current Densities, 11 years at 105 C), per cut for vias, per width above the narrow-line width and per line below it. Cut counts come from the layout, and a grid layer with no element fails. The core supply is about 35 mA, 44 mA at 1.25 times.
      - ``make check-current-density``, which fails on a via cut to one cut, on a grid with a strap removed and on the grid at five times its power
+
+6 Release 2.2
+=============
+
+The plan for release 2.2 was reviewed against release 2.1's grid, pad and
+floorplan scripts, the pad map, the current check's record and release
+2.1's record before the straps were drawn. Its findings are listed in the
+following table, with the fix that release 2.2 carries and the check that
+covers it. S6 was found afterwards, by the current check's pad table.
+
+.. list-table:: Release 2.2
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A VSS strap on TopMetal1 over ``u_pad_vss_north_0`` (x 405 to 485 um) runs under the outer ring into the inner ring, where the VDD TopMetal1 core stripes at x 417.96 and 468.36 um run to the outer edge of the outer ring (y 2065.86 um), so VDD shorts to VSS or the strap is trimmed below its width. The same holds at ``u_pad_vss_south_1``.
+     - serious
+     - A VSS strap continues a VSS core stripe, between two VDD stripes, and keeps 3 um from every VDD shape. VDD is the outer ring and VSS the inner one.
+     - The strap stage's rule on every strap and its report, which gives each strap's distance to the nearest shape of another supply net (7.0 um for every VSS strap, the VDD rail of its own cell), and the sign-off's LVS and DRC on the final GDS (run r32)
+   * - S2
+     - Editing the grid script reruns every later stage, and the ECO stage extracts and repairs the routed layout, so a strap over a pad net could change repair decisions, the netlist and the lower layers. A comparison of the GDS and DEF of the project's own would repeat the sign-off's frozen check.
+     - serious
+     - The straps are a stage of their own on release 2.1's routed database, rebuilt from its commit, with no rerouting, repair or resizing, and the top metals refilled in windows. The frozen check compares the final layout with that start, keeping netlist, placement, base layers, clock tree, pins, pin order, outline and ports, with TopMetal1, TopVia2 and TopMetal2 the only layers that may change.
+     - ``make base-unchanged`` (the start DEF equals runs r28 and r30), and the sign-off's frozen check in runs r32 and r33
+   * - S3
+     - A target of 0.5 to 1.5 times the net's mean for every pad cannot be met, since each net has only two pads in one half of the die (VSS in the north, VDD in the south), which carry about 1.5 times the mean at a uniform load, and a top-metal change has nothing else to adjust.
+     - moderate
+     - Every pad carries at least 0.5 times its net's mean, and no pad more than release 2.1's largest in that window. The distribution's limit is stated in the specification (section 15.3).
+     - ``make check-current-density`` with release 2.2's targets, both windows, release 2.1's table beside it (records r31 and r32)
+   * - S4
+     - The plan's pad figures were release 2.0's, and release 2.1's record held no pad table, so the release had no before figures. The worst element of the grid is a Metal1 rail (0.312), not the pad ring's TopMetal1 (0.093).
+     - moderate
+     - Release 2.1's pad table for both windows is written first, and the evidence is labelled by release.
+     - Record r31
+   * - S5
+     - TopMetal2 is free only over the inner 47.5 um of the signal and filler cells, up to the full-width IOVSS rail (cell y 127.5 to 132.5 um), and the VDD pad obstructs it up to cell y 156.5 um with its own port at cell x 7.5 to 72.5 um. A VDD strap drawn to the 47.5 um line touches IOVSS.
+     - moderate
+     - VDD straps end on the VDD rail at cell y 140 um, 7.5 um clear of the IOVSS rail, and on a VDD pad inside its own port only.
+     - The strap stage's rule and report (IOVSS distance of every VDD strap, 7.5 um or more), and the sign-off's LVS and DRC on the final GDS (run r32)
+   * - S6
+     - The west and east VDD pads (y 2005 to 2085 um) stand beyond the end of the vertical rings (y 2065.86 um), and the grid's west and east VDD straps stop at y 1978 and 1953 um, so ten pads, not eight, had no strap on their own cell.
+     - moderate
+     - Each of the two pads gets a TopMetal2 strap on its own port to the outer ring, clear of release 2.1's VSS strap across the pad by 5 um, the kit's recommended spacing for wide parallel lines.
+     - ``make check-current-density``, which counts the pads strapped on their own cell and fails with one strap cut back (``make check-current-density-targets-fails``)

@@ -403,3 +403,87 @@ typical one, about 16 mA at the peak of each edge at the fast corner,
 197 mA for the east side together. The average current is 2.4 mA on the
 first pair and 0.5 mA on the second. The peak current slope and the
 ground bounce need the package's inductance and are not analysed.
+
+11 Release 2.2
+==============
+
+Release 2.2 is release 2.1's chip with 123 straps from the pad ring's
+core rails to the core ring, so that every core supply pad feeds the
+ring through a strap of its own net on its own cell. Everything below
+TopMetal1 is release 2.1's: netlist, placement, clock trees, signal
+routes, the lower metals and their fill, and the hand-off LEF and pad
+map, which stay byte for byte release 1.1's. The Liberty views, SPEF and
+SDC are written again from the final layout, and their timing equals
+release 2.1's to the picosecond.
+
+Mask assembly takes three new masks, TopMetal1, TopVia2 and TopMetal2,
+and every other mask of release 2.1 unchanged. The sign-off's frozen
+check holds every layer from the wells to TopVia1 to release 2.1's
+rebuilt layout (run r32), and the metal fill was redone only in windows
+around the straps, on TopMetal1 (220,588 um2) and TopMetal2
+(253,436 um2).
+
+The supply currents per pad change. The next table gives each core
+supply pad's current at 1.25 times each window's power (run r32), for a
+package model or a bond-wire check. Each net's six pads carry 42.3 mA in
+the workload window and 35.4 mA in the BIST window.
+
+.. list-table:: Core supply pad currents at 1.25 times each window's power
+   :header-rows: 1
+
+   * - Pad
+     - Side
+     - Workload window (mA)
+     - BIST window (mA)
+   * - ``u_pad_vdd_west``
+     - west
+     - 3.03
+     - 3.18
+   * - ``u_pad_vdd_east``
+     - east
+     - 5.36
+     - 3.76
+   * - ``u_pad_vdd_north_0``
+     - north
+     - 4.94
+     - 4.31
+   * - ``u_pad_vdd_north_1``
+     - north
+     - 9.56
+     - 7.47
+   * - ``u_pad_vdd_south_0``
+     - south
+     - 7.05
+     - 6.68
+   * - ``u_pad_vdd_south_1``
+     - south
+     - 12.41
+     - 10.03
+   * - ``u_pad_vss_west``
+     - west
+     - 6.42
+     - 7.86
+   * - ``u_pad_vss_east``
+     - east
+     - 4.89
+     - 3.19
+   * - ``u_pad_vss_north_0``
+     - north
+     - 7.81
+     - 7.35
+   * - ``u_pad_vss_north_1``
+     - north
+     - 11.44
+     - 7.99
+   * - ``u_pad_vss_south_0``
+     - south
+     - 4.02
+     - 3.16
+   * - ``u_pad_vss_south_1``
+     - south
+     - 7.77
+     - 5.88
+
+The worst static drop is 3.17 mV on VDD and 2.04 mV on VSS in the
+workload window, and 3.40 and 2.27 mV in the BIST window. The I/O
+supplies are unchanged from release 2.1.

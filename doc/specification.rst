@@ -788,7 +788,11 @@ north side, and core clock, reset and status on the south.
 ========
 
 The core ring and grid are on TopMetal1 (vertical) and TopMetal2
-(horizontal). Metal1 rails follow the rows. Horizontal Metal5 straps over bank0
+(horizontal). VDD is the outer ring and VSS the inner one. The pad cells'
+core rails lie in their inner 40 um on TopMetal1, VSS at the inner edge and
+VDD behind it, and straps join them to the ring on every side, so that each
+of the twelve core supply pads feeds the ring through a strap of its own net
+on its own cell (release 2.2, section 15). Metal1 rails follow the rows. Horizontal Metal5 straps over bank0
 and bank1 reach their vertical Metal4 supply pins. The six rotated SRAMs have
 those pins running horizontally, so vertical TopMetal1 straps over them reach
 the pins through stacked vias. The grid stops at the kept corner. Signals route
@@ -941,3 +945,68 @@ Every mask of release 2.0 is new. The comparison of the frozen layers with
 release 1.0 and the count of changed masks, by which release 1.1 was checked,
 therefore do not apply. The hand-off LEF and the pad map are byte for byte
 those of release 1.1.
+
+15 Release 2.2
+==============
+
+Release 2.2 is release 2.1 with straps from the pad ring's core rails to the
+core ring on the north and south sides, where eight of the twelve core supply
+pads stand, and on the west and east VDD pads, which stand beyond the end of
+the vertical rings. Release 2.1's grid joined the pad ring to the ring on the
+west and east sides only, so the current of ten pads reached the ring along
+the pad cells' rails and round the corner cells, and two pads carried a tenth
+of their share or less.
+
+15.1 Straps
+-----------
+
+The straps are added to release 2.1's routed and filled database in
+TopMetal1, TopVia2 and TopMetal2 alone. A VDD strap leaves the outer ring on
+TopMetal2, crosses the pad cell's VSS rail and lands on its VDD rail
+(cell y 140 to 158 um) through a TopVia2 array, at least 3 um clear of the
+IOVSS TopMetal2 rail (cell y 127.5 to 132.5 um). On a VDD pad it lands on the
+pad's own TopMetal2 port only, without a via. A VSS strap leaves the inner
+ring on TopMetal1 through a TopVia2 array, crosses under the outer ring and
+ends 13 um inside the pad cell's VSS rail. It continues a VSS core stripe,
+between the VDD stripes, which run to the outer edge of the outer ring, and
+keeps 3 um from every VDD shape. Nothing enters the core or its kept corner.
+
+The next table gives the straps of each side.
+
+.. list-table:: Straps from the pad ring to the core ring
+   :header-rows: 1
+
+   * - Side
+     - VDD (TopMetal2)
+     - VSS (TopMetal1)
+   * - North
+     - one over each I/O cell of 50 um or more, 40 um wide on an 80 um cell
+       and 30 um on a 50 um filler
+     - 24 um on each VSS core stripe, at 50.4 um pitch
+   * - South
+     - as the north side
+     - as the north side, and on at the stripes' pitch below the kept corner
+   * - West and east
+     - release 2.1's straps, and one on the VDD pad's port, 38.8 um wide,
+       5 um clear of release 2.1's VSS strap across that pad
+     - release 2.1's straps
+
+15.2 What is kept
+-----------------
+
+The RTL, netlist, function, ports, package, die, core, pad ring, pad map,
+hand-off LEF, placement, spare cells, scan order, clock trees, signal routes
+and every layer from the wells to TopVia1 are release 2.1's. The grid
+script itself gets the straps when a fresh layout is next made.
+
+15.3 Targets
+------------
+
+Every target of release 2.1 holds. At 1.25 times the power of each window,
+all twelve core supply pads are strapped to their own net's ring on their
+own cell, each pad carries at least half its net's mean current and no pad
+more than release 2.1's largest in that window, the drop on each rail in
+each window is no higher than release 2.1's, and every element of the grid,
+the straps included, is within its current limit. Each net has only two pads
+in one half of the die (VSS in the north, VDD in the south), which carry
+about 1.5 times the mean at a uniform load, so no upper ratio is set.

@@ -29,3 +29,6 @@ r27,18b4c39,hold-buffer count,0.930,0.0,0.083,4,0,44229,780422,r27_release_2_0_h
 r28,c6a90ca,whole sign-off,1.191,0.0,0.060,4,0,42102,757641,r28_release_2_1.rst
 r29,c6a90ca,release sign-off,1.191,0.0,0.060,4,0,42102,757641,r28_release_2_1.rst
 r30,5eac42b,whole sign-off,1.191,0.0,0.060,4,0,42102,757641,r28_release_2_1.rst
+r31,c6a90ca,pad table,1.191,0.0,0.060,4,0,42102,757641,r31_release_2_1_pads.rst
+r32,158d99f,whole sign-off,1.191,0.0,0.060,4,0,42102,757641,r32_release_2_2.rst
+r33,b45a176,release sign-off,1.191,0.0,0.060,4,0,42102,757641,r32_release_2_2.rst
