@@ -606,6 +606,7 @@ handoff-unchanged-fails: $(HANDOFF_TOP).lef $(HANDOFF_DIR)/pad_map.txt
 # when its log ends with the run time; the markers must then lie inside
 # the kit's own cells.
 KIT_DRC_DIR ?= build/kit_drc
+KIT_DRC_PARTS ?= 4
 
 .PHONY: kit-drc drc-markers drc-markers-fails
 
@@ -614,7 +615,7 @@ kit-drc: $(FLOW_DIR)/final.gds
 	mkdir -p $(KIT_DRC_DIR)
 	sha256sum $< > $(KIT_DRC_DIR)/gds.sha256
 	-PDK=ihp-sg13g2 python3 $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(abspath $<) --topcell=korcula_chip \
-	  --run_dir=$(abspath $(KIT_DRC_DIR))/run --mp=4 --antenna > $(KIT_DRC_DIR)/run.log 2>&1
+	  --run_dir=$(abspath $(KIT_DRC_DIR))/run --mp=$(KIT_DRC_PARTS) --antenna > $(KIT_DRC_DIR)/run.log 2>&1
 	@grep -q 'Total DRC Run time' $(KIT_DRC_DIR)/run.log || { tail -20 $(KIT_DRC_DIR)/run.log; echo "kit DRC did not finish"; exit 1; }
 	@grep -q 'maximum ruleSet completed' $(KIT_DRC_DIR)/run/*_sg13g2_maximal.log || { echo "kit DRC did not finish its extra rules"; exit 1; }
 	$(MAKE) --no-print-directory drc-markers

@@ -18,8 +18,9 @@ proc to_um {value} { return [format %.2f [expr {double($value) / $::dbu}]] }
 # clearance from every VDD shape on TopMetal1. A VDD strap ends 7.5 um
 # inside the VDD rail's outer edge, far from the IOVSS TopMetal2 rail.
 # TopMetal2 lines wider than 5 um that run side by side for over 50 um
-# keep run_clearance apart, the kit's recommended spacing.
-set vdd_width     40.0
+# keep run_clearance apart, the kit's recommended spacing. No strap is
+# wider than 30 um, above which the kit's full deck wants slits (Slt.c).
+set vdd_width     30.0
 set vss_width     24.0
 set cell_margin   20.0
 set port_margin   2.0
