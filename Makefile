@@ -774,7 +774,7 @@ CURRENT_DENSITY = python3 scripts/check_current_density.py \
   --io-lib fast=$(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 
 # Release 2.2's targets. The largest pad currents and the drops are
-# release 2.1's (record r31). The west VDD pad carries 0.43 of the VDD
+# release 2.1's (record r31). The west VDD pad carries 0.46 of the VDD
 # mean in the workload window after three attempts (record r32), so that
 # one share is listed open. The check fails if it is met, or if another
 # pad or window misses.

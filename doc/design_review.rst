@@ -266,7 +266,8 @@ The plan for release 2.2 was reviewed against release 2.1's grid, pad and
 floorplan scripts, the pad map, the current check's record and release
 2.1's record before the straps were drawn. Its findings are listed in the
 following table, with the fix that release 2.2 carries and the check that
-covers it. S6 was found afterwards, by the current check's pad table.
+covers it. S6 was found afterwards by the current check's pad table, and
+S7 by the kit's whole DRC deck on the first GDS.
 
 .. list-table:: Release 2.2
    :header-rows: 1
@@ -307,3 +308,8 @@ covers it. S6 was found afterwards, by the current check's pad table.
      - moderate
      - Each of the two pads gets a TopMetal2 strap on its own port to the outer ring, clear of release 2.1's VSS strap across the pad by 5 um, the kit's recommended spacing for wide parallel lines.
      - ``make check-current-density``, which counts the pads strapped on their own cell and fails with one strap cut back (``make check-current-density-targets-fails``)
+   * - S7
+     - The first straps were up to 40 um wide. The kit's whole deck wants slits in TopMetal2 wider than 30 um (Slt.c.TM2) and marked 22 of them outside the kit's cells; the sign-off's deck has no slit rule.
+     - moderate
+     - No strap is wider than 30 um.
+     - ``make kit-drc`` on release 2.2's GDS, which counts every marker outside the kit's cells (record r32)

@@ -419,12 +419,12 @@ release 2.1's to the picosecond.
 Mask assembly takes three new masks, TopMetal1, TopVia2 and TopMetal2,
 and every other mask of release 2.1 unchanged. The sign-off's frozen
 check holds every layer from the wells to TopVia1 to release 2.1's
-rebuilt layout (run r32), and the metal fill was redone only in windows
+rebuilt layout (runs r32 and r35), and the metal fill was redone only in windows
 around the straps, on TopMetal1 (220,588 um2) and TopMetal2
-(253,436 um2).
+(236,076 um2).
 
 The supply currents per pad change. The next table gives each core
-supply pad's current at 1.25 times each window's power (run r32), for a
+supply pad's current at 1.25 times each window's power (run r35), for a
 package model or a bond-wire check. Each net's six pads carry 42.3 mA in
 the workload window and 35.4 mA in the BIST window.
 
@@ -437,28 +437,28 @@ the workload window and 35.4 mA in the BIST window.
      - BIST window (mA)
    * - ``u_pad_vdd_west``
      - west
-     - 3.03
-     - 3.18
+     - 3.22
+     - 3.38
    * - ``u_pad_vdd_east``
      - east
-     - 5.36
-     - 3.76
+     - 5.46
+     - 3.84
    * - ``u_pad_vdd_north_0``
      - north
-     - 4.94
-     - 4.31
+     - 4.65
+     - 4.03
    * - ``u_pad_vdd_north_1``
      - north
-     - 9.56
-     - 7.47
+     - 9.59
+     - 7.50
    * - ``u_pad_vdd_south_0``
      - south
      - 7.05
-     - 6.68
+     - 6.67
    * - ``u_pad_vdd_south_1``
      - south
-     - 12.41
-     - 10.03
+     - 12.37
+     - 10.01
    * - ``u_pad_vss_west``
      - west
      - 6.42
@@ -484,6 +484,6 @@ the workload window and 35.4 mA in the BIST window.
      - 7.77
      - 5.88
 
-The worst static drop is 3.17 mV on VDD and 2.04 mV on VSS in the
-workload window, and 3.40 and 2.27 mV in the BIST window. The I/O
+The worst static drop is 3.19 mV on VDD and 2.04 mV on VSS in the
+workload window, and 3.42 and 2.27 mV in the BIST window. The I/O
 supplies are unchanged from release 2.1.

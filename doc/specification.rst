@@ -980,14 +980,14 @@ The next table gives the straps of each side.
      - VDD (TopMetal2)
      - VSS (TopMetal1)
    * - North
-     - one over each I/O cell of 50 um or more, 40 um wide on an 80 um cell
-       and 30 um on a 50 um filler
+     - one over each I/O cell of 50 um or more, 30 um wide, the widest that the
+       kit's deck allows without slits
      - 24 um on each VSS core stripe, at 50.4 um pitch
    * - South
      - as the north side
      - as the north side, and on at the stripes' pitch below the kept corner
    * - West and east
-     - release 2.1's straps, and one on the VDD pad's port, 38.8 um wide,
+     - release 2.1's straps, and one on the VDD pad's port, 30 um wide,
        5 um clear of release 2.1's VSS strap across that pad
      - release 2.1's straps
 

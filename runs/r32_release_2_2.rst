@@ -15,10 +15,18 @@ I/O cell of 50 um or more and a VSS strap on TopMetal1 on every VSS core
 stripe, and the west and east VDD pads, which the grid's own straps
 miss, get one on their own port. All twelve core supply pads are now
 strapped on their own cell. The worst static drop fell from 5.60 to
-3.17 mV in the workload window and from 5.38 to 3.40 mV in the BIST
+3.19 mV in the workload window and from 5.38 to 3.42 mV in the BIST
 window, and the worst element of the grid from 0.312 to 0.212 of its
-current limit. One target stays open: the west VDD pad carries 0.429 of
+current limit. One target stays open: the west VDD pad carries 0.456 of
 the VDD mean in the workload window, against 0.5 (section 4).
+
+The first layout (runs r32 and r33) had VDD straps up to 40 um wide. It
+passed the sign-off, but the kit's whole DRC deck marked 22 of its
+straps with the slit rule Slt.c.TM2 (TopMetal2 wider than 30 um), which
+the sign-off's deck does not hold. The released layout has straps of
+30 um at most (commit 663df2a) and was signed off again (runs r35 and
+r36). Its figures are given throughout, the first layout's where they
+are marked so.
 
 1 Runs
 ======
@@ -30,25 +38,35 @@ the VDD mean in the workload window, against 0.5 (section 4).
      - What
      - Result
    * - r32
-     - fresh clone of 158d99f, empty build folder, ``make signoff SIGNOFF_ARGS=--record``
-       (50 min): release 2.1 rebuilt from 5eac42b, the strap stage, GDS, hand-off views,
-       the project's checks, the sign-off, the BIST window and the current check
+     - first layout: fresh clone of 158d99f, empty build folder,
+       ``make signoff SIGNOFF_ARGS=--record`` (50 min)
      - SIGNOFF PASS, 30 checks passed, frozen 18 of 18; BIST window PASS; the current check
-       failed on the west VDD pad's workload share (0.429), which b45a176 lists open. The
-       check of b45a176 on r32's build: PASS, with that share OPEN
+       failed on the west VDD pad's workload share (0.429), which b45a176 lists open
    * - r33
-     - ``signoff run signoff/korcula.toml --release`` on r32's build, checkout of b45a176
-       (36 min)
+     - first layout: ``signoff run signoff/korcula.toml --release`` on r32's build, checkout of
+       b45a176 (36 min)
+     - SIGNOFF PASS at the release bars, 31 checks passed with the lock, frozen 18 of 18 and
+       the record check 21 of 21
+   * - kit deck
+     - first layout: ``make kit-drc`` (141 min)
+     - 7,448 markers inside the kit's cells as in release 2.1, and 22 outside them, Slt.c.TM2
+       on the 40 um straps; fixed in 663df2a
+   * - r35
+     - released layout: fresh clone of 663df2a, empty build folder,
+       ``make signoff SIGNOFF_ARGS=--record`` (53 min): release 2.1 rebuilt from 5eac42b,
+       the strap stage, GDS, hand-off views, the project's checks, the sign-off, the BIST
+       window and the current check
+     - SIGNOFF PASS, 30 checks passed, frozen 18 of 18; BIST window PASS; current check PASS
+       with the west VDD pad's workload share OPEN; ``make signoff`` ended without error
+   * - r36
+     - released layout: ``signoff run signoff/korcula.toml --release`` on r35's build
      - SIGNOFF PASS at the release bars, 31 checks passed with the lock, frozen 18 of 18 and
        the record check 21 of 21; nothing open
-   * - r34
-     - fresh clone of the release commit, empty build folder, ``make signoff``
-     - see section 7
 
-``make base-unchanged`` in r32 found release 2.1's rebuilt DEF equal to
-that of runs r28 and r30 (sha256 99cc4a87...). The final DEF is the same
-in r32 and in the working build on which the straps were tried, and the
-two GDS files hold the same layout (``scripts/same_layout.py``).
+``make base-unchanged`` in r32 and r35 found release 2.1's rebuilt DEF
+equal to that of runs r28 and r30 (sha256 99cc4a87...). The final DEF of
+r35 equals that of the working build on which the kit's deck ran, and
+the two GDS files hold the same layout (``scripts/same_layout.py``).
 
 2 Straps
 ========
@@ -62,34 +80,34 @@ excerpt follows, with the totals.
 ::
 
    cell                   side  net layer        at um  width length  cuts  lands on                               other net um     IOVSS rail um
-   u_pad_vdd_north_0      north VDD TopMetal2   350.83  40.00  72.64     0  VDD ring TopMetal2 y 2053.86-2065.86   5.00 VSS         15.05
-   u_pad_vss_north_0      north VDD TopMetal2   425.00  40.00  76.14   180  VDD ring TopMetal2 y 2053.86-2065.86   5.00 VSS         7.50
+   u_pad_vdd_north_0      north VDD TopMetal2   355.83  30.00  72.64     0  VDD ring TopMetal2 y 2053.86-2065.86   5.00 VSS         18.82
+   u_pad_vss_north_0      north VDD TopMetal2   430.00  30.00  76.14   135  VDD ring TopMetal2 y 2053.86-2065.86   5.00 VSS         7.50
    u_pad_vdd_north_0      north VSS TopMetal1   380.76  24.00  68.14    60  VSS ring TopMetal2 y 2036.86-2048.86   7.00 VDD         -
    u_pad_vss_north_0      north VSS TopMetal1   431.16  24.00  68.14    60  VSS ring TopMetal2 y 2036.86-2048.86   7.00 VDD         -
    u_pad_vss_north_0      north VSS TopMetal1   481.56  24.00  68.14    60  VSS ring TopMetal2 y 2036.86-2048.86   7.00 VDD         -
-   u_pad_vdd_south_0      south VDD TopMetal2   505.00  40.00  74.28     0  VDD ring TopMetal2 y 345.78-357.78     5.00 VSS         19.50
-   u_pad_vss_south_1      south VDD TopMetal2  1785.00  40.00  77.78   180  VDD ring TopMetal2 y 345.78-357.78     5.00 VSS         7.50
+   u_pad_vdd_south_0      south VDD TopMetal2   510.00  30.00  74.28     0  VDD ring TopMetal2 y 345.78-357.78     5.00 VSS         23.80
+   u_pad_vss_south_1      south VDD TopMetal2  1790.00  30.00  77.78   135  VDD ring TopMetal2 y 345.78-357.78     5.00 VSS         7.50
    u_pad_vdd_south_0      south VSS TopMetal1   531.96  24.00  69.78    72  VSS ring TopMetal2 y 362.78-374.78     7.00 VDD         -
-   u_pad_vss_south_1      south VSS TopMetal1  1791.96  24.00  69.78    60  VSS ring TopMetal2 y 362.78-374.78     7.00 VDD         -
-   u_pad_vss_south_1      south VSS TopMetal1  1842.36  24.00  69.78    60  VSS ring TopMetal2 y 362.78-374.78     7.00 VDD         -
-   u_pad_vdd_west         west  VDD TopMetal2  2036.66  38.84  72.66    48  VDD ring TopMetal1 x 344.16-356.16     5.00 VSS         12.34
-   north VDD 25 straps, 880.00 um wide in total
+   u_pad_vdd_west         west  VDD TopMetal2  2041.08  30.00  72.66    36  VDD ring TopMetal1 x 344.16-356.16     5.00 VSS         14.88
+   u_pad_vdd_east         east  VDD TopMetal2  2041.08  30.00  72.58    36  VDD ring TopMetal1 x 2053.92-2065.92   5.00 VSS         14.88
+   north VDD 25 straps, 750.00 um wide in total
    north VSS 33 straps, 792.00 um wide in total
-   south VDD 30 straps, 953.84 um wide in total
+   south VDD 30 straps, 883.84 um wide in total
    south VSS 33 straps, 792.00 um wide in total
-   west VDD 1 straps, 38.84 um wide in total
-   east VDD 1 straps, 38.84 um wide in total
+   west VDD 1 straps, 30.00 um wide in total
+   east VDD 1 straps, 30.00 um wide in total
    123 straps added
 
 Every VSS strap keeps 7.0 um from the VDD rail of its cell and 11.6 um
 from the VDD core stripes, and every VDD strap 5.0 um from the inner
 ring (the rings' own spacing). No VDD strap comes closer than 7.5 um to
-an IOVSS rail. On the north and south sides the straps are 880 and
-954 um wide in total for VDD and 792 um for VSS, against 324 and
+an IOVSS rail. On the north and south sides the straps are 750 and
+884 um wide in total for VDD and 792 um for VSS, against 324 and
 333 um per supply pad on the west and east sides (648 and 667 um for two
-pads). Only the window fill of TopMetal1 (220,588 um2 of windows, 1,084
-base fill shapes replaced) and TopMetal2 (253,436 um2, 358 shapes) was
-redone.
+pads). No strap is wider than 30 um, the widest TopMetal2 that the kit's
+deck allows without slits. Only the window fill of TopMetal1
+(220,588 um2 of windows, 1,084 base fill shapes replaced) and TopMetal2
+(236,076 um2, 331 shapes) was redone.
 
 3 Frozen check and masks
 ========================
@@ -99,7 +117,7 @@ rebuilt DEF:
 
 ::
 
-   PASS  frozen       18 of 18 items passed, 136 s
+   PASS  frozen       18 of 18 items passed, 138 s (r35)
    netlist, placement, base_layers, clock_tree, pins, pin_order, outline, ports: 0 changes
    layer/Metal1 to layer/Metal5, Via1 to Via4, TopVia1: 0 changes
    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 2
@@ -114,7 +132,7 @@ Every other mask, fill included, is release 2.1's.
 
 The table gives each core supply pad's current at 1.25 times each
 window's power, with its ratio to its net's mean, release 2.1's (record
-r31) beside it.
+r31) beside release 2.2's (r35).
 
 .. list-table:: Core supply pads, release 2.1 and release 2.2, 1.25 times each window's power
    :header-rows: 1
@@ -126,39 +144,39 @@ r31) beside it.
      - 2.2 BIST mA (x mean)
    * - ``u_pad_vdd_east``
      - 13.403 (1.899)
-     - 5.358 (0.759)
+     - 5.464 (0.774)
      - 10.432 (1.767)
-     - 3.763 (0.637)
+     - 3.844 (0.651)
    * - ``u_pad_vdd_north_0``
      - 2.570 (0.364)
-     - 4.938 (0.700)
+     - 4.654 (0.660)
      - 2.278 (0.386)
-     - 4.314 (0.731)
+     - 4.034 (0.683)
    * - ``u_pad_vdd_north_1``
      - 0.691 (0.098)
-     - 9.557 (1.354)
+     - 9.588 (1.359)
      - 0.539 (0.091)
-     - 7.465 (1.264)
+     - 7.495 (1.269)
    * - ``u_pad_vdd_south_0``
      - 7.578 (1.074)
-     - 7.053 (0.999)
+     - 7.046 (0.999)
      - 6.867 (1.163)
-     - 6.678 (1.131)
+     - 6.667 (1.129)
    * - ``u_pad_vdd_south_1``
      - 8.621 (1.222)
-     - 12.406 (1.758)
+     - 12.373 (1.753)
      - 6.908 (1.170)
-     - 10.032 (1.699)
+     - 10.011 (1.695)
    * - ``u_pad_vdd_west``
      - 9.478 (1.343)
-     - 3.029 (0.429)
+     - 3.215 (0.456)
      - 8.403 (1.423)
-     - 3.176 (0.538)
+     - 3.377 (0.572)
    * - ``u_pad_vss_east``
      - 13.555 (1.921)
      - 4.885 (0.692)
      - 9.788 (1.658)
-     - 3.186 (0.540)
+     - 3.185 (0.540)
    * - ``u_pad_vss_north_0``
      - 7.889 (1.118)
      - 7.811 (1.107)
@@ -186,17 +204,17 @@ r31) beside it.
      - 7.855 (1.330)
 
 The means are 7.057 mA (workload) and 5.904 mA (BIST) for each net. The
-largest pad current fell from 13.555 to 12.406 mA in the workload window
-and from 13.075 to 10.032 mA in the BIST window, both at
+largest pad current fell from 13.555 to 12.373 mA in the workload window
+and from 13.075 to 10.011 mA in the BIST window, both at
 ``u_pad_vdd_south_1``, one of the two VDD pads of the south half. The
 corner cells' largest rail currents fell from at most 5.39 mA (VDD,
 south-east) to at most 1.27 mA (VSS, north-west).
 
 Every pad except one carries at least half its net's mean in both
-windows. ``u_pad_vdd_west`` carries 0.429 in the workload window and
-0.538 in the BIST window. Three attempts were made at it, each at a
-different cause, with the workload window's drop analysis run again on
-each layout (``--only bench,placement,power,ir``):
+windows. ``u_pad_vdd_west`` carries 0.456 in the workload window and
+0.572 in the BIST window. Three attempts were made at it on the first
+layout, each at a different cause, with the workload window's drop
+analysis run again on each layout (``--only bench,placement,power,ir``):
 
 .. list-table:: Attempts at the west VDD pad's share, workload window
    :header-rows: 1
@@ -204,32 +222,37 @@ each layout (``--only bench,placement,power,ir``):
    * - Layout
      - Cause addressed
      - ``u_pad_vdd_west``
-   * - North and south straps alone
+   * - North and south straps alone (40 um VDD straps)
      - (none: the pad had no strap on its cell)
      - 2.309 mA, 0.327
    * - Attempt 1: a 27.2 um strap on the pad's port, within the vertical ring's length
      - the pad's missing direct strap
      - 3.021 mA, 0.428
    * - Attempt 2: the strap carried past the ring's end into the north ring's TopMetal2
-       corner, 38.8 um wide (released)
+       corner, 38.8 um wide (first layout, r32)
      - the strap's width, bounded by the ring's end
      - 3.029 mA, 0.429
    * - Attempt 3: attempt 2 without the VDD straps over the four signal pads beside
-       ``u_pad_vss_north_0`` (not released)
+       ``u_pad_vss_north_0`` (not kept)
      - the north straps at the shared corner taking its load
      - 3.059 mA, 0.433 (``u_pad_vdd_north_0`` fell to 0.681)
+   * - Released layout: attempt 2 with every VDD strap at most 30 um (r35)
+     - the kit's slit rule (S7), not the share
+     - 3.215 mA, 0.456 (``u_pad_vdd_north_0`` 0.660)
 
-No cause moved the share by more than 0.005. The pad's current is set
-by the load it can reach: the west pad stands at the north end of the
-west side beside the capture SRAMs, which draw little in the workload
-window, and shares the north-west corner with ``u_pad_vdd_north_0``,
-300 um away round the corner. Its pad-ring rail drops only 0.2 to
-0.3 mV from the pad to its neighbours, so the rail is not the limit
-either. A top-metal change cannot move the load, and release 2.1's west
-straps, which leave no room for wider ones, stay. The target stays
-open with the best figure 0.433 (attempt 3) and the released figure
-0.429. In the BIST window, where the SRAMs draw more, the pad carries
-0.538.
+No attempt moved the share by more than 0.005. The released layout's
+narrower north straps moved it by 0.027, taken from
+``u_pad_vdd_north_0``, which agrees with the cause that attempt 3
+tested: the two VDD pads share the north-west corner's load, 300 um
+apart round the corner. The west pad stands at the north end of the west
+side beside the capture SRAMs, which draw little in the workload window,
+and its pad-ring rail drops only 0.2 to 0.3 mV from the pad to its
+neighbours, so the rail is not the limit. A top-metal change cannot move
+the load, release 2.1's west straps leave no room for wider ones and
+stay, and weakening the north straps further to shift the share would
+trade grid strength for it. The target stays open with the released
+figure 0.456, the best of all layouts tried. In the BIST window, where
+the SRAMs draw more, the pad carries 0.572.
 
 5 Drop and current density
 ==========================
@@ -244,7 +267,7 @@ open with the best figure 0.433 (attempt 3) and the released figure
    * - workload
      - VDD
      - 0.467 % (5.600 mV)
-     - 0.264 % (3.171 mV)
+     - 0.265 % (3.186 mV)
    * - workload
      - VSS
      - 0.282 % (3.379 mV)
@@ -252,42 +275,42 @@ open with the best figure 0.433 (attempt 3) and the released figure
    * - BIST
      - VDD
      - 0.448 % (5.376 mV)
-     - 0.284 % (3.404 mV)
+     - 0.285 % (3.416 mV)
    * - BIST
      - VSS
      - 0.261 % (3.137 mV)
      - 0.189 % (2.270 mV)
 
-The current check's verdicts on r32's build, with release 2.2's
-targets (``make check-current-density``, b45a176):
+The current check's verdicts in run r35, with release 2.2's targets
+(``make check-current-density``):
 
 ::
 
-   PASS Metal1 0.2117
-   PASS Metal2 0.0195
+   PASS Metal1 0.2123
+   PASS Metal2 0.0196
    PASS Metal3 0.0208
    PASS Metal4 0.0233
    PASS Metal5 0.0255
    PASS TopMetal1 0.0413
-   PASS TopMetal2 0.0475
+   PASS TopMetal2 0.0476
    PASS Via1 0.0271
    PASS Via2 0.0271
    PASS Via3 0.0271
    PASS Via4 0.0271
    PASS TopVia1 0.0467
-   PASS TopVia2 0.0605
+   PASS TopVia2 0.0606
    PASS pads strapped 12 of 12
-   OPEN pad share u_pad_vdd_west workload 3.029 mA is 0.429 of the VDD mean 7.057 mA, at least 0.5, listed open
+   OPEN pad share u_pad_vdd_west workload 3.215 mA is 0.456 of the VDD mean 7.057 mA, at least 0.5, listed open
    PASS pad share: every pad at least 0.5 of its net's mean in every window, but those listed open
-   PASS largest pad workload u_pad_vdd_south_1 12.406 mA, at most 13.555
-   PASS largest pad bist u_pad_vdd_south_1 10.032 mA, at most 13.075
-   PASS drop workload VDD 0.264 %, at most 0.467
+   PASS largest pad workload u_pad_vdd_south_1 12.373 mA, at most 13.555
+   PASS largest pad bist u_pad_vdd_south_1 10.011 mA, at most 13.075
+   PASS drop workload VDD 0.265 %, at most 0.467
    PASS drop workload VSS 0.170 %, at most 0.282
-   PASS drop bist VDD 0.284 %, at most 0.448
+   PASS drop bist VDD 0.285 %, at most 0.448
    PASS drop bist VSS 0.189 %, at most 0.261
    PASS current density
 
-The new straps and vias carry at most 0.013 of their limits. The worst
+The new straps carry at most 0.013 of their limits. The worst
 element is a Metal1 rail in the BIST window, as in release 2.1.
 
 6 Timing
@@ -299,8 +322,8 @@ three on the south). The sign-off extracted the final layout again and
 timed every mode at every corner: setup +1.191 ns and hold +0.060 ns,
 release 2.1's figures to the picosecond, with the slow corner's wire
 capacitance 344.42 pF (release 2.1 344.41 pF). The worst paths of every
-mode at the slow and fast corners follow (``scripts/run_summary.py
---both-corners``).
+mode at the slow and fast corners in run r35 follow
+(``scripts/run_summary.py --both-corners``); r32's are the same.
 
 .. list-table:: Worst setup path of each mode at the slow_1p08V_125C corner
    :header-rows: 1
@@ -422,9 +445,12 @@ mode at the slow and fast corners follow (``scripts/run_summary.py
 7 Release runs
 ==============
 
-Run r33 passed the release bars (section 1). Run r34, the fresh build
-of the release commit, and the kit's whole DRC deck on release 2.2's GDS
-had not ended when the release commit was made.
+Runs r35 and r36 passed the sign-off and its release bars on the
+released layout (section 1). The kit's whole DRC deck on the released
+GDS (``make kit-drc KIT_DRC_PARTS=6``) had not ended when the release
+commit was made. Of the first layout, the deck found release 2.1's 7,448
+markers inside the kit's cells and 22 Slt.c.TM2 markers outside them,
+one on each VDD strap wider than 30 um.
 
 8 Not checked
 =============

@@ -32,3 +32,5 @@ r30,5eac42b,whole sign-off,1.191,0.0,0.060,4,0,42102,757641,r28_release_2_1.rst
 r31,c6a90ca,pad table,1.191,0.0,0.060,4,0,42102,757641,r31_release_2_1_pads.rst
 r32,158d99f,whole sign-off,1.191,0.0,0.060,4,0,42102,757641,r32_release_2_2.rst
 r33,b45a176,release sign-off,1.191,0.0,0.060,4,0,42102,757641,r32_release_2_2.rst
+r35,663df2a,whole sign-off,1.191,0.0,0.060,4,0,42102,757641,r32_release_2_2.rst
+r36,663df2a,release sign-off,1.191,0.0,0.060,4,0,42102,757641,r32_release_2_2.rst

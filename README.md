@@ -17,13 +17,13 @@ supply pad strapped to the core ring, changed in the top metals alone.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of release 2.2 (run r32): pads with their IOVDD gaps, the
+*Routed layout of release 2.2 (run r35): pads with their IOVDD gaps, the
 eight SRAMs, the kept south-west corner, the TopMetal grid with the new
 straps across the north and south ring gaps, and the routing.*
 
 ![North-west corner](doc/straps.png)
 
-*The north-west corner of release 2.2 (run r32, x 250 to 570 um, y 1,980
+*The north-west corner of release 2.2 (run r35, x 250 to 570 um, y 1,980
 to 2,150 um): the VDD TopMetal2 straps (wide, pink) run from the outer
 ring into the pad cells, the VSS TopMetal1 straps (blue) from the inner
 ring to the pad cells' VSS rail between the VDD core stripes, and the
@@ -31,41 +31,45 @@ west VDD pad's strap joins the ring corner from the left.*
 
 ## Status
 
-**Release 2.2** is the commit that adds run records r32 and r33. It is release 2.1 (commit
-5eac42b) with 123 straps from the pad ring's core rails to the core
-ring, added to release 2.1's routed and filled database in TopMetal1,
-TopVia2 and TopMetal2 alone: a TopMetal2 VDD strap over every I/O cell
-of the north and south sides, a TopMetal1 VSS strap on every VSS core
-stripe there, and a strap on the west and east VDD pads' own ports,
-which the grid's straps miss. The checkout rebuilds release 2.1 from its
-commit and checks that its DEF equals that of release 2.1's runs
-(`make base-unchanged`), and the sign-off's frozen check holds the
-netlist, placement, clock tree and every layer up to TopVia1 to it. All
-twelve core supply pads now feed the ring on their own cell, the worst
-static drop fell from 5.60 to 3.17 mV, and the worst element of the
-grid from 0.312 to 0.212 of its current limit. A fresh clone of commit
-158d99f (the same design and flow) built from an empty build folder
-with `make signoff SIGNOFF_ARGS=--record` (run r32) ended its sign-off
-run with SIGNOFF PASS, 30 checks passed with frozen 18 of 18, and its
-BIST window passed. Its current check then stopped on the one missed
-target below, which commit b45a176 lists open, and the check on r32's
-build passes with it open. `signoff run signoff/korcula.toml --release`
-on r32's build from a checkout of b45a176 (run r33) ended with SIGNOFF
-PASS at the release bars, 31 checks passed with the lock, frozen 18 of
-18 and the record check 21 of 21, and nothing open. The kit's whole DRC
-deck with its extra rules and antenna tables was still running on
-release 2.2's GDS when this commit was made, so the kit-DRC row below is
-open. CI passes from
-a fresh clone with an empty HOME (158d99f, 19 minutes). The runs are
-recorded in [runs/r32_release_2_2.rst](runs/r32_release_2_2.rst), and
-release 2.1's pad table, the before figures, in
+**Release 2.2** is the commit that adds run records r35 and r36. It is
+release 2.1 (commit 5eac42b) with 123 straps from the pad ring's core
+rails to the core ring, added to release 2.1's routed and filled
+database in TopMetal1, TopVia2 and TopMetal2 alone: a TopMetal2 VDD
+strap of up to 30 um over every I/O cell of the north and south sides, a
+TopMetal1 VSS strap on every VSS core stripe there, and a strap on the
+west and east VDD pads' own ports, which the grid's straps miss. The
+checkout rebuilds release 2.1 from its commit and checks that its DEF
+equals that of release 2.1's runs (`make base-unchanged`), and the
+sign-off's frozen check holds the netlist, placement, clock tree and
+every layer up to TopVia1 to it. All twelve core supply pads now feed
+the ring on their own cell, the worst static drop fell from 5.60 to
+3.19 mV, and the worst element of the grid from 0.312 to 0.212 of its
+current limit. A fresh clone of commit 663df2a (the same design and
+flow as the release commit) built from an empty build folder with
+`make signoff SIGNOFF_ARGS=--record` (run r35) ended with SIGNOFF PASS,
+30 checks passed with frozen 18 of 18, then passed the BIST window and
+the current check, with the one open target below.
+`signoff run signoff/korcula.toml --release` on that build (run r36)
+ended with SIGNOFF PASS at the release bars, 31 checks passed with the
+lock, frozen 18 of 18 and the record check 21 of 21, and nothing open.
+The first
+layout of release 2.2 (runs r32 and r33, straps up to 40 um) also passed
+the sign-off and its release bars, but the kit's whole DRC deck marked
+22 of its straps with its slit rule for TopMetal2 wider than 30 um,
+which the sign-off's deck does not hold, so the straps were narrowed.
+The kit's whole DRC deck with its extra rules and antenna tables was
+still running on the released GDS when this commit was made, so the
+kit-DRC row below is open. CI passes from a fresh clone with an empty HOME (633d370,
+20 minutes). The runs are recorded in
+[runs/r32_release_2_2.rst](runs/r32_release_2_2.rst), and release 2.1's
+pad table, the before figures, in
 [runs/r31_release_2_1_pads.rst](runs/r31_release_2_1_pads.rst).
 
 The table gives each target against the figures of release 2.2, with
 release 2.1's beside them. The last rows are release 2.2's own design
 targets, at 1.25 times each window's power.
 
-| Target | Limit | Release 2.1 (r28 to r31) | Release 2.2 (r32 to r34) | State |
+| Target | Limit | Release 2.1 (r28 to r31) | Release 2.2 (r35, r36) | State |
 |---|---|---|---|---|
 | Power, peak workload window | at most 56.4 mW | 51.8 mW | 51.8 mW | met |
 | Power, BIST window | the same | 41.4 mW | 41.4 mW (`make power-bist`) | met |
@@ -74,13 +78,13 @@ targets, at 1.25 times each window's power.
 | Setup at slow, every mode, 5% OCV | slack >= 0 | +1.191 ns | +1.191 ns | met |
 | Hold at fast, every mode | slack >= +0.05 ns | +0.060 ns | +0.060 ns | met |
 | Clock gate enables at slow | slack >= 0 | +1.538 ns, +1.821 ns | the same (own check) | met |
-| Static drop per rail | under 2% at 1.25 times the peak power, checked as 1.6% (19.2 mV) | VDD 0.467%, VSS 0.282% (workload); BIST 0.448%, 0.261% | VDD 0.264% (3.17 mV), VSS 0.170% (2.04 mV) (workload); BIST 0.284%, 0.189% | met |
+| Static drop per rail | under 2% at 1.25 times the peak power, checked as 1.6% (19.2 mV) | VDD 0.467%, VSS 0.282% (workload); BIST 0.448%, 0.261% | VDD 0.265% (3.19 mV), VSS 0.170% (2.04 mV) (workload); BIST 0.285%, 0.189% | met |
 | Decap | 60% of the open row area | 66.1% | 66.1% (own check) | met |
 | Spare cells | 1.5% of instances, 200 um | 1.71%, farthest 153.3 um | the same (own check) | met |
 | Starting utilization in the same core | | 51.78% | 51.78% (own check) | |
 | Hand-off LEF and pad map | release 1.1's, byte for byte | equal | equal (`make handoff-unchanged`) | met |
 | Antenna | 0 | 0 | 0 | met |
-| DRC on the GDS with fill | 0 | 0; the kit's whole deck: 0 markers outside the kit's own cells | 0 (sign-off); the kit's whole deck not finished yet | open |
+| DRC on the GDS with fill | 0 | 0; the kit's whole deck: 0 markers outside the kit's own cells | 0 (sign-off); the kit's whole deck on the released GDS not finished yet (the first layout's: 22 markers outside the kit's cells, Slt.c.TM2, fixed) | open |
 | LVS | 0 errors | pass | pass | met |
 | Equivalence of the final netlist to the RTL | every compare point proved | 2,426 of 2,426 | 2,426 of 2,426 (own check); the sign-off's rtl check leaves 119 of 21,495 to random cycles | open in part |
 | Bench, BIST and scan shift on the final netlist | pass | pass | every bench run on the RTL and the final netlist; scan shift through all four chains, 33,053 checks (own check) | met |
@@ -93,10 +97,10 @@ targets, at 1.25 times each window's power.
 | Frozen layout | netlist, placement, clock tree, every layer up to TopVia1 | | 18 of 18, 0 cells added, removed, resized or moved; VDD and VSS rerouted | met |
 | Changed layers | at most three | | TopMetal1, TopVia2, TopMetal2 | met |
 | Core supply pads strapped on their own cell | 12 of 12 | 2 of 12 | 12 of 12 (`make check-current-density`) | met |
-| Each pad's current against its net's mean | at least 0.5 in each window | lowest 0.024 (workload), 0.021 (BIST) | lowest 0.429, `u_pad_vdd_west`, workload window; every other pad and window 0.535 or more | open |
-| Largest pad current | at most release 2.1's in that window | 13.555 mA, 13.075 mA | 12.406 mA, 10.032 mA | met |
+| Each pad's current against its net's mean | at least 0.5 in each window | lowest 0.024 (workload), 0.021 (BIST) | lowest 0.456, `u_pad_vdd_west`, workload window; every other pad and window 0.535 or more | open |
+| Largest pad current | at most release 2.1's in that window | 13.555 mA, 13.075 mA | 12.373 mA, 10.011 mA | met |
 | Drop on each rail in each window | at most release 2.1's | as above | as above, lower on every rail | met |
-| Current density of every VDD and VSS segment and via, straps included | ratio at most 1.0 at 1.25 times either window | 0.312 (Metal1 rail) | 0.212 (Metal1 rail); new straps and vias at most 0.013 | met |
+| Current density of every VDD and VSS segment and via, straps included | ratio at most 1.0 at 1.25 times either window | 0.312 (Metal1 rail) | 0.212 (Metal1 rail); new straps at most 0.013 | met |
 
 The drop fell by 43% on VDD and 40% on VSS in the workload window,
 because the pads of the north and south sides, eight of twelve, now
@@ -144,8 +148,8 @@ from their commits on the way.
 
 Left open or unchecked:
 
-- `u_pad_vdd_west` carries 0.429 of the VDD mean in the workload window,
-  against the target of 0.5 (0.538 in the BIST window). Three attempts,
+- `u_pad_vdd_west` carries 0.456 of the VDD mean in the workload window,
+  against the target of 0.5 (0.572 in the BIST window). Three attempts,
   each at a different cause, moved it by at most 0.005 (record r32,
   section 4): the pad stands beside the capture SRAMs, which draw little
   in that window, and shares the north-west corner with
