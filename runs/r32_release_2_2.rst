@@ -446,9 +446,14 @@ mode at the slow and fast corners in run r35 follow
 ==============
 
 Runs r35 and r36 passed the sign-off and its release bars on the
-released layout (section 1). The kit's whole DRC deck on the released
-GDS (``make kit-drc KIT_DRC_PARTS=6``) had not ended when the release
-commit was made. Of the first layout, the deck found release 2.1's 7,448
+released layout (section 1). The kit's whole DRC deck with its extra
+rules and antenna tables on the released GDS (``make kit-drc
+KIT_DRC_PARTS=6``, 147 min, on the working build whose GDS holds r35's
+layout) found 7,448 markers, every one inside the kit's own cells
+(metal1_pin_Offgrid in the SRAMs, Pad.fR, Pad.kR and Pad.d1R in the pad
+cells and bond pads), and none outside. No fresh clone of the release
+commit itself was built, for lack of time; its design and flow files
+are those of 663df2a, which r35 built. Of the first layout, the deck found release 2.1's 7,448
 markers inside the kit's cells and 22 Slt.c.TM2 markers outside them,
 one on each VDD strap wider than 30 um.
 

@@ -31,7 +31,7 @@ west VDD pad's strap joins the ring corner from the left.*
 
 ## Status
 
-**Release 2.2** is the commit that adds run records r35 and r36. It is
+**Release 2.2** is commit 0b40322, which adds run records r35 and r36. It is
 release 2.1 (commit 5eac42b) with 123 straps from the pad ring's core
 rails to the core ring, added to release 2.1's routed and filled
 database in TopMetal1, TopVia2 and TopMetal2 alone: a TopMetal2 VDD
@@ -57,9 +57,9 @@ layout of release 2.2 (runs r32 and r33, straps up to 40 um) also passed
 the sign-off and its release bars, but the kit's whole DRC deck marked
 22 of its straps with its slit rule for TopMetal2 wider than 30 um,
 which the sign-off's deck does not hold, so the straps were narrowed.
-The kit's whole DRC deck with its extra rules and antenna tables was
-still running on the released GDS when this commit was made, so the
-kit-DRC row below is open. CI passes from a fresh clone with an empty HOME (633d370,
+The kit's whole DRC deck with its extra rules and antenna tables found
+7,448 markers on the released GDS, every one inside the kit's own cells
+as in release 2.1, and none outside (147 minutes). CI passes from a fresh clone with an empty HOME (633d370,
 20 minutes). The runs are recorded in
 [runs/r32_release_2_2.rst](runs/r32_release_2_2.rst), and release 2.1's
 pad table, the before figures, in
@@ -84,7 +84,7 @@ targets, at 1.25 times each window's power.
 | Starting utilization in the same core | | 51.78% | 51.78% (own check) | |
 | Hand-off LEF and pad map | release 1.1's, byte for byte | equal | equal (`make handoff-unchanged`) | met |
 | Antenna | 0 | 0 | 0 | met |
-| DRC on the GDS with fill | 0 | 0; the kit's whole deck: 0 markers outside the kit's own cells | 0 (sign-off); the kit's whole deck on the released GDS not finished yet (the first layout's: 22 markers outside the kit's cells, Slt.c.TM2, fixed) | open |
+| DRC on the GDS with fill | 0 | 0; the kit's whole deck: 0 markers outside the kit's own cells | 0 (sign-off); the kit's whole deck: 0 markers outside the kit's own cells (`make kit-drc`; the first layout's 22 Slt.c.TM2 markers fixed) | met |
 | LVS | 0 errors | pass | pass | met |
 | Equivalence of the final netlist to the RTL | every compare point proved | 2,426 of 2,426 | 2,426 of 2,426 (own check); the sign-off's rtl check leaves 119 of 21,495 to random cycles | open in part |
 | Bench, BIST and scan shift on the final netlist | pass | pass | every bench run on the RTL and the final netlist; scan shift through all four chains, 33,053 checks (own check) | met |
