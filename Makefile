@@ -145,6 +145,8 @@ check-floorplan-fails: $(FLOW_DIR)/4_place.def
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@grep -E '^FAIL kept_corner' $(FLOW_DIR)/check_bad_floorplan.log
 	@grep -E '^FAIL macros .*pins face north \(planned south\)' $(FLOW_DIR)/check_bad_floorplan.log
+	@grep -E '^FAIL pads .*IOVDD .*u_pad_iovdd_east_0 0\.0/' $(FLOW_DIR)/check_bad_floorplan.log
+	@grep -E '^FAIL pads .*corner cell.*u_pad_vdd_east 0\.0,' $(FLOW_DIR)/check_bad_floorplan.log
 
 # The stitched and routed layouts, and a stitched one whose chain 0 has a
 # falling-edge flop behind a rising-edge one, which the check must reject.
@@ -349,59 +351,18 @@ ci:
 	done
 
 # ==================================================================
-# Release 2.1, rebuilt from its commit
-# ==================================================================
-
-# Release 2.2 is a change of release 2.1's routed layout in the top
-# metals. The start is rebuilt from the release commit's own files in a
-# folder of its own, with the thread count of the release runs, which
-# the flow repeats byte for byte. Its DEF must equal that of release
-# 2.1's runs r28 and r30.
-BASE_COMMIT  ?= 5eac42b
-BASE_DIR     ?= build/base
-BASE_THREADS  = 4
-BASE_SRC      = $(BASE_DIR)/src
-BASE_FLOW     = $(BASE_SRC)/build/flow/korcula
-BASE_FINISH   = $(BASE_SRC)/build/finish
-BASE_DEF_SHA256 = 99cc4a87901a7fcfa01c06e40a7c993ca0fc3b11e40b18d7e0990bb5045d1ba1
-
-.PHONY: base base-unchanged
-
-$(BASE_DIR)/commit.stamp: FORCE
-	@mkdir -p $(BASE_DIR)
-	@git rev-parse --verify $(BASE_COMMIT)^{commit} > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(BASE_FLOW)/final.gds: $(BASE_DIR)/commit.stamp
-	rm -rf $(BASE_SRC)
-	mkdir -p $(BASE_SRC)
-	git archive $$(cat $<) | tar -x -C $(BASE_SRC)
-	cd $(BASE_SRC) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
-	  $(MAKE) build/flow/korcula/final.gds THREADS=$(BASE_THREADS) > ../build.log 2>&1 \
-	  || (tail -20 ../build.log; exit 1)
-	sha256sum $(BASE_FLOW)/final.def $(BASE_FLOW)/final.gds
-
-$(BASE_FLOW)/final.def $(BASE_FLOW)/final.odb $(BASE_FLOW)/synth.v $(BASE_FLOW)/1_floorplan.def \
-  $(BASE_FLOW)/scan_chains.txt $(BASE_FINISH)/unfilled.gds $(BASE_FINISH)/fill.gds: $(BASE_FLOW)/final.gds
-
-base: $(BASE_FLOW)/final.gds
-
-base-unchanged: $(BASE_FLOW)/final.def
-	echo "$(BASE_DEF_SHA256)  $<" | sha256sum --strict -c
-
-# ==================================================================
 # Finishing, GDS, hand-off views and the layout's own checks
 # ==================================================================
 
-# FINISH_IN is the routed database that the finishing stage of a fresh
-# layout starts from. The GDS work files (seal ring, keep-outs, fill)
+# FINISH_IN is the routed database that the finishing stage starts
+# from. The GDS work files (seal ring, keep-outs, fill)
 # stay in FINISH_WORK.
 FINISH_IN   ?= $(FLOW_DIR)/10_eco.odb
 FINISH_WORK ?= build/finish
 HANDOFF_DIR ?= build/handoff
 MAP_COPIES  ?= doc/maps
 CHECK_DEF   ?= $(FLOW_DIR)/final.def
-START_DEF   ?= $(BASE_FLOW)/1_floorplan.def
+START_DEF   ?= $(FLOW_DIR)/1_floorplan.def
 KLAYOUT     ?= klayout
 FILL_THREADS ?= 6
 
@@ -409,35 +370,26 @@ KIT_REF      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_KLAYOUT  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: finish fresh-gds straps gds handoff layout-checks layout-checks-fail scan-shift-final equiv-final reset-check-final \
+.PHONY: finish straps gds handoff layout-checks layout-checks-fail scan-shift-final equiv-final reset-check-final \
         check-decap check-decap-fails check-spares check-spares-fails \
         check-utilization check-utilization-fails check-port-clocks check-port-clocks-fails \
         check-gate-enables check-gate-enables-fails
 
-# ------------------------------------------------------------------ finishing stage of a fresh layout
-$(FLOW_DIR)/fresh.stamp: $(FINISH_IN:.odb=.def) flow/korcula_finish.tcl $(FLOW_COMMON) FORCE
+# ------------------------------------------------------------------ finishing stage
+$(FLOW_DIR)/final.stamp: $(FINISH_IN:.odb=.def) flow/korcula_finish.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
-$(FLOW_DIR)/fresh.def: $(FLOW_DIR)/fresh.stamp
-	KORCULA_FINISH_IN=$(FINISH_IN) KORCULA_FINISH_NAME=fresh $(PNR_RUN) flow/korcula_finish.tcl > $(FLOW_DIR)/fresh.log 2>&1 || (tail -20 $(FLOW_DIR)/fresh.log; exit 1)
-	$(call no_unmatched,$(FLOW_DIR)/fresh.log)
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.stamp
+	KORCULA_FINISH_IN=$(FINISH_IN) $(PNR_RUN) flow/korcula_finish.tcl > $(FLOW_DIR)/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final.log; exit 1)
+	$(call no_unmatched,$(FLOW_DIR)/final.log)
 
-finish: $(FLOW_DIR)/fresh.def
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.def
 
-# ------------------------------------------------------------------ pad-ring straps
-# Release 2.2: straps from the pad ring's core rails to the core ring on
-# the north and south sides, added to release 2.1's routed database in
-# TopMetal1, TopVia2 and TopMetal2 alone. The stage report lists every
-# strap by I/O cell.
-$(FLOW_DIR)/final.stamp: $(BASE_FLOW)/final.def flow/korcula_straps.tcl $(FLOW_COMMON) FORCE
-	$(stamp)
+finish: $(FLOW_DIR)/final.def
 
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb &: $(FLOW_DIR)/final.stamp
-	KORCULA_BASE_DB=$(BASE_FLOW)/final.odb $(PNR_RUN) flow/korcula_straps.tcl > $(FLOW_DIR)/final.log 2>&1 \
-	  || (grep -E 'korcula: FAIL' $(FLOW_DIR)/final.log; tail -5 $(FLOW_DIR)/final.log; exit 1)
-	grep -E '^korcula: ' $(FLOW_DIR)/final.log | grep -v 'stage final took' | sed 's/^korcula: //' > $(FLOW_DIR)/straps.txt
-
-straps: $(FLOW_DIR)/final.def
+# The grid stage's report of every strap from a core supply pad to the
+# core ring, by pad cell.
+straps: $(FLOW_DIR)/3_pdn.def
 	@grep -E 'straps|^ *cell' $(FLOW_DIR)/straps.txt
 
 # ------------------------------------------------------------------ GDS
@@ -453,8 +405,7 @@ GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_i
             $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
             $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
-# A fresh layout is merged and filled whole.
-$(FLOW_DIR)/fresh.gds: $(FLOW_DIR)/fresh.def flow/korcula_gds.py flow/korcula_fill.drc
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/korcula_gds.py flow/korcula_fill.drc
 	@mkdir -p $(FINISH_WORK)
 	read width height < <(python3 flow/korcula_gds.py die --def $<); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz \
@@ -468,39 +419,6 @@ $(FLOW_DIR)/fresh.gds: $(FLOW_DIR)/fresh.def flow/korcula_gds.py flow/korcula_fi
 	  -rd output=$(FINISH_WORK)/fill.gds -rd threads=$(FILL_THREADS) > $(FINISH_WORK)/fill.log 2>&1 \
 	  || (tail -20 $(FINISH_WORK)/fill.log; exit 1)
 	python3 flow/korcula_gds.py fill --design $(FINISH_WORK)/unfilled.gds --fill $(FINISH_WORK)/fill.gds --output $@
-
-fresh-gds: $(FLOW_DIR)/fresh.gds
-
-# Release 2.2's GDS keeps release 2.1's diffusion and poly fill. Its
-# metals are filled again only in windows around the metal that the
-# straps changed, and release 2.1's metal fill is kept elsewhere, because
-# the fill's origins follow each piece of open area and a new strap
-# would move the fill of a whole channel.
-ECO_WORK        ?= build/eco
-ECO_FILL_SUFFIX ?= _eco
-
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(BASE_FINISH)/unfilled.gds $(BASE_FINISH)/fill.gds \
-                       flow/korcula_gds.py flow/korcula_fill.drc
-	@mkdir -p $(ECO_WORK)
-	read width height < <(python3 flow/korcula_gds.py die --def $<); \
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz \
-	  -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$width -rd height=$$height \
-	  -rd output=$(abspath $(ECO_WORK))/sealring.gds > $(ECO_WORK)/sealring.log 2>&1
-	python3 flow/korcula_gds.py merge --def $< $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
-	  --layer-map $(PLATFORM_DIR)/sg13g2.map --seal-ring $(ECO_WORK)/sealring.gds \
-	  --keepout $(ECO_WORK)/keepout.gds --output $(ECO_WORK)/unfilled.gds > $(ECO_WORK)/merge.log 2>&1 \
-	  || (grep -v 'No mapping' $(ECO_WORK)/merge.log | tail -20; exit 1)
-	python3 flow/korcula_gds.py windows --design $(ECO_WORK)/unfilled.gds \
-	  --base-design $(BASE_FINISH)/unfilled.gds --base-fill $(BASE_FINISH)/fill.gds --windows $(ECO_WORK)/windows.gds \
-	  --kept-fill $(ECO_WORK)/kept_fill.gds --threads $(FILL_THREADS) > $(ECO_WORK)/windows.log
-	$(KLAYOUT) -b -r flow/korcula_fill.drc -rd input=$(ECO_WORK)/unfilled.gds -rd keepout=$(ECO_WORK)/keepout.gds \
-	  -rd output=$(ECO_WORK)/metal_fill.gds -rd threads=$(FILL_THREADS) -rd front=0 \
-	  -rd windows=$(ECO_WORK)/windows.gds -rd kept=$(ECO_WORK)/kept_fill.gds -rd suffix=$(ECO_FILL_SUFFIX) \
-	  > $(ECO_WORK)/fill.log 2>&1 || (tail -20 $(ECO_WORK)/fill.log; exit 1)
-	python3 flow/korcula_gds.py fill --design $(ECO_WORK)/unfilled.gds \
-	  --fill $(ECO_WORK)/metal_fill.gds --fill $(ECO_WORK)/kept_fill.gds \
-	  --front-fill $(BASE_FINISH)/fill.gds --output $@ --fill-output $(ECO_WORK)/fill.gds
-	@cat $(ECO_WORK)/windows.log
 
 gds: $(FLOW_DIR)/final.gds
 
@@ -576,26 +494,34 @@ $(HANDOFF_DIR)/pad_map.txt $(HANDOFF_DIR)/spare_cells.txt &: $(HANDOFF_DIR)/maps
 	KORCULA_DEF=$(FLOW_DIR)/final.def KORCULA_MAP_DIRS="$(HANDOFF_DIR) $(MAP_COPIES)" \
 	  $(OPENROAD_RUN) scripts/write_maps.tcl > $(HANDOFF_DIR)/maps.log 2>&1 || (tail -20 $(HANDOFF_DIR)/maps.log; exit 1)
 
+# Checksums of every view. The release's own are committed by
+# make released-views; the LEF, netlists and maps of a build of the same
+# commit must equal them, while the GDS and the parasitics carry dates
+# and the order of extraction.
+HANDOFF_SUMS   = $(HANDOFF_DIR)/views.sha256
+RELEASED_VIEWS = doc/maps/released_views.sha256
+STABLE_VIEWS   = korcula_chip\.lef|korcula_chip\.v|korcula_chip_pg\.v|pad_map\.txt|spare_cells\.txt
+
 handoff: $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF_VIEWS)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) > $(notdir $(HANDOFF_SUMS))
 
-# The package and board stay, so the abstract and the pad map must equal
-# release 1.1's byte for byte. Their hashes were taken from release 1.1's
-# hand-off views (commit 772fdac).
-RELEASED_VIEWS = doc/maps/released_views.sha256
+.PHONY: released-views handoff-unchanged handoff-unchanged-fails
+released-views: handoff
+	cp $(HANDOFF_SUMS) $(RELEASED_VIEWS)
 
-.PHONY: handoff-unchanged handoff-unchanged-fails
-handoff-unchanged: $(HANDOFF_TOP).lef $(HANDOFF_DIR)/pad_map.txt
-	cd $(HANDOFF_DIR) && sha256sum --strict -c $(CURDIR)/$(RELEASED_VIEWS)
-	@echo "handoff-unchanged: LEF and pad map equal release 1.1's"
+handoff-unchanged: handoff
+	grep -E '  ($(STABLE_VIEWS))$$' $(RELEASED_VIEWS) | (cd $(HANDOFF_DIR) && sha256sum --strict -c)
+	@echo "handoff-unchanged: LEF, netlists and maps equal the released views"
 
 # The comparison must reject a pad map with one pad's line changed.
-handoff-unchanged-fails: $(HANDOFF_TOP).lef $(HANDOFF_DIR)/pad_map.txt
+handoff-unchanged-fails: handoff
 	rm -rf $(HANDOFF_DIR)/bad
 	mkdir -p $(HANDOFF_DIR)/bad
-	cp $(HANDOFF_TOP).lef $(HANDOFF_DIR)/bad/
+	cd $(HANDOFF_DIR) && cp korcula_chip.lef korcula_chip.v korcula_chip_pg.v spare_cells.txt bad/
 	sed '0,/sym_clk/s/sym_clk/sym_clock/' $(HANDOFF_DIR)/pad_map.txt > $(HANDOFF_DIR)/bad/pad_map.txt
-	@if (cd $(HANDOFF_DIR)/bad && sha256sum --strict -c $(CURDIR)/$(RELEASED_VIEWS)) > $(HANDOFF_DIR)/bad/check.log 2>&1; then \
+	@if grep -E '  ($(STABLE_VIEWS))$$' $(RELEASED_VIEWS) | (cd $(HANDOFF_DIR)/bad && sha256sum --strict -c) \
+	  > $(HANDOFF_DIR)/bad/check.log 2>&1; then \
 	  echo "handoff-unchanged passed a changed pad map"; exit 1; fi
 	@grep -E '^pad_map.txt: FAILED$$' $(HANDOFF_DIR)/bad/check.log
 
@@ -773,16 +699,13 @@ CURRENT_DENSITY = python3 scripts/check_current_density.py \
   --io-lib typ=$(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   --io-lib fast=$(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 
-# Release 2.2's targets. The largest pad currents and the drops are
-# release 2.1's (record r31). The west VDD pad carries 0.46 of the VDD
-# mean in the workload window after three attempts (record r32), so that
-# one share is listed open. The check fails if it is met, or if another
-# pad or window misses.
+# Release 3.0's own targets: every core supply pad strapped, each
+# carrying at least half its net's mean, none above release 2.2's
+# largest pad, and no rail dropping more than in release 2.2 (run r35).
 CURRENT_TARGETS ?= --strapped-pads 12 --pad-share 0.5 \
-  --largest-pad workload=13.555 --largest-pad bist=13.075 \
-  --drop-limit workload:VDD=0.467 --drop-limit workload:VSS=0.282 \
-  --drop-limit bist:VDD=0.448 --drop-limit bist:VSS=0.261 \
-  --open-share u_pad_vdd_west:workload
+  --largest-pad workload=12.373 --largest-pad bist=10.011 \
+  --drop-limit workload:VDD=0.265 --drop-limit workload:VSS=0.170 \
+  --drop-limit bist:VDD=0.285 --drop-limit bist:VSS=0.189
 
 check-current-density: $(CHECK_DEF)
 	@mkdir -p $(CHECK_WORK)
@@ -794,8 +717,7 @@ check-current-density: $(CHECK_DEF)
 # those currents no longer fit the layout: a via cut down to one cut holds
 # more of the solver's via resistors than cuts, and a removed VDD strap
 # leaves resistors on no shape. The limits themselves must reject the
-# good grid's currents taken at eight times the analysed power, which
-# release 2.2's straps brought down to a worst ratio of 0.21.
+# good grid's currents taken at eight times the analysed power.
 check-current-density-fails: $(CHECK_DEF)
 	@mkdir -p $(CHECK_WORK)
 	@test -s $(CHECK_WORK)/current_density_vias.tsv || $(MAKE) --no-print-directory check-current-density
@@ -811,9 +733,9 @@ check-current-density-fails: $(CHECK_DEF)
 	  echo "check_current_density passed the grid at 6.4 times the judged current"; exit 1; fi
 	@grep -E '^FAIL Metal1 ' $(CHECK_WORK)/check_bad_current_scale.log
 
-# Release 2.2's targets must reject the straps with the VDD strap over
-# one north pad cut back short of the pad, and a pad share listed open
-# that is met.
+# The targets must reject the straps with the VDD strap over one north
+# pad cut back short of the pad, and a pad share listed open that is
+# met.
 check-current-density-targets-fails: $(CHECK_DEF)
 	@mkdir -p $(CHECK_WORK)
 	python3 tests/cases/unstrapped_pad.py $< $(CHECK_WORK)/unstrapped_pad.def
@@ -826,12 +748,11 @@ check-current-density-targets-fails: $(CHECK_DEF)
 	@grep -E '^FAIL pad share u_pad_vdd_east workload .*met, but listed open' $(CHECK_WORK)/check_open_share.log
 
 # Hold buffers that each repairing stage added, by cause, mode and clock
-# pair, from the stage DEFs and logs of release 2.1's layout, which
-# release 2.2 keeps cell for cell. The stage results are only read, so
-# the target builds none of them.
+# pair, from the stage DEFs and logs. The stage results are only read,
+# so the target builds none of them.
 HOLD_STAGES = 7_cts 8_groute 9_route 10_eco
 HOLD_WORK   = $(CHECK_WORK)/hold_buffers
-HOLD_FLOW  ?= $(BASE_FLOW)
+HOLD_FLOW  ?= $(FLOW_DIR)
 
 # hold_stage FLOW FOLDER, STAGE, WORK FOLDER
 HOLD_STAGE = rm -f $(3)/$(2).tsv; KORCULA_FLOW_DIR=$(1) KORCULA_STAGE=$(2) KORCULA_HOLD_TABLE=$(3)/$(2).tsv \
@@ -862,7 +783,7 @@ hold-buffers-fails:
 
 # Scan shift through every chain of the final layout's netlist, in a
 # folder of its own beside the stitched netlist's run.
-FINAL_SCAN_CHAINS ?= $(BASE_FLOW)/scan_chains.txt
+FINAL_SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 
 scan-shift-final: $(CHECK_DEF)
 	$(MAKE) --no-print-directory scan-shift VERIF_DIR=build/verif_final SCAN_DEF=$< SCAN_CHAINS=$(FINAL_SCAN_CHAINS)
@@ -887,8 +808,8 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS    ?=
 
 .PHONY: signoff
-signoff: $(FLOW_DIR)/final.gds $(BASE_FLOW)/synth.v
-	$(MAKE) --no-print-directory base-unchanged handoff handoff-unchanged
+signoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/synth.v
+	$(MAKE) --no-print-directory handoff-unchanged
 	$(MAKE) --no-print-directory layout-checks reset-check-rtl
 	$(SIGNOFF) run signoff/korcula.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory power-bist

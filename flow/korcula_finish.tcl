@@ -38,8 +38,4 @@ foreach inst [$block getInsts] {
 }
 puts "korcula: $fillers filler cells"
 
-if {[info exists ::env(KORCULA_FINISH_NAME)]} {
-  save_stage $::env(KORCULA_FINISH_NAME)
-} else {
-  save_stage final
-}
+save_stage final

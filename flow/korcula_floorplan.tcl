@@ -16,7 +16,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Utilization counts standard cells and macros over the core less the
 # kept corner (a square of one fifth of the core side). Flops count at
 # the size of their scan twins, which replace them after this stage.
-set utilization 0.52
+# Release 3.0 starts at 70%; KORCULA_CORE_SIDE sets the core side of a
+# trial outline instead.
+set utilization 0.70
 set kept_share  0.2
 
 set cell_area  0.0
@@ -37,16 +39,20 @@ foreach inst [$block getInsts] {
 
 # The pad ring takes 380 um a side (140 um of seal ring and bond pads,
 # 180 um of pads, 60 um for the core ring). The core side is rounded up
-# to 10 um; the pad rows take the whole 80 um slots that fit.
+# to 10 um.
 set ring_width 380.0
 set free_share [expr {1.0 - $kept_share * $kept_share}]
 set core_least [expr {sqrt(($cell_area + $macro_area) / ($utilization * $free_share))}]
 set core_side  [expr {10.0 * ceil($core_least / 10.0)}]
+if {[info exists ::env(KORCULA_CORE_SIDE)] && $::env(KORCULA_CORE_SIDE) ne ""} {
+  set core_side $::env(KORCULA_CORE_SIDE)
+}
 set die_side   [expr {$core_side + 2 * $ring_width}]
 set core_origin $ring_width
 
-puts [format "korcula: cells %.0f um2, macros %.0f um2, core %.2f um, die %.2f um" \
-  $cell_area $macro_area $core_side $die_side]
+puts [format "korcula: cells %.0f um2, macros %.0f um2, core %.2f um, die %.2f um, starting utilization %.2f%%" \
+  $cell_area $macro_area $core_side $die_side \
+  [expr {100 * ($cell_area + $macro_area) / ($core_side * $core_side * $free_share)}]]
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_side $die_side] \

@@ -21,9 +21,9 @@ proc master_size {name} {
 lassign [master_size $bank_master] bank_length bank_depth
 lassign [master_size $cap_master] cap_length cap_depth
 
-set cap_gap       80.0
+set cap_gap      100.0
 set cap_stack_gap 40.0
-set kept_gap      40.0
+set kept_gap      50.0
 set band_gap      30.0
 
 proc macros_of {master} {

@@ -3,35 +3,50 @@
 # ------------------------------------------------------------------
 
 # Pad cells are 80 um wide and 180 um deep. The rows stand 140 um inside
-# the die edge, which leaves room for the seal ring and the bond pads.
+# the die edge, which leaves room for the seal ring and the bond pads,
+# and run between the corner cells: S + 120 um on a core of side S.
 set pad_row_offset 140.0
 set pad_depth      180.0
-set pad_pitch       80.0
+set pad_width       80.0
 
-# The 80 um slots are centred on each side. Each side lists its slots
-# along its row: west and east from south to north, north and south from
-# west to east. The west and east lists end at the north corner, the
-# others start at the west corner. A supply token takes a free pad of
-# that kind, one named after the side if there is one, and "-" leaves a
-# slot open.
-# Each IOVDD pad stands between open slots, which take I/O fillers: the
-# kit's IOVdd pad breaks rule Cnt.b where it abuts another pad.
+# The kit's IOVdd pad breaks the contact spacing rule Cnt.b where it
+# abuts another pad (its contacts stand 0.085 um from its edge). The
+# narrowest I/O filler, 1 um wide, clears the rule, and it is what each
+# gap "|" below holds.
+set pad_gap 1.0
+
+# ------------------------------------------------------------------ pad order
+# Each side lists its pads along its row: west and east from south to
+# north, north and south from west to east. A port name takes that
+# port's pad. A supply token takes a free pad of that kind, one named
+# after the side if there is one. "|" is a gap of pad_gap, and "~" a
+# share of the row's free length ("~3" three shares); the free length is
+# what the pads and gaps leave of the row, so that every place follows
+# from the core side.
+#
+# West: the sample bus wholly north of the kept corner in one run, with
+# smp_clk in its middle and the core supply pads beside the capture
+# SRAMs that they feed. East: one I/O supply pair in the middle of each
+# six outputs, the core supply pads at bank3 and sym_out. North and
+# south: two pairs of core supply pads under the banks and the engine.
+# No core supply pad stands beside a corner cell.
 set pad_sides {
-  IO_WEST {end {
-    VSS IOVSS smp_sync smp_data[0] smp_data[1] smp_data[2] smp_data[3] smp_data[4]
-    smp_clk smp_data[5] smp_data[6] smp_data[7] smp_data[8] smp_data[9] - IOVDD - VDD
-  }}
-  IO_EAST {end {
-    VSS IOVSS sym_data[0] sym_data[1] sym_data[2] - IOVDD - sym_data[3] sym_data[4]
-    sym_clk sym_data[5] IOVSS sym_data[6] sym_data[7] sym_valid - IOVDD - sym_seg sym_field VDD
-  }}
-  IO_NORTH {start {
-    VDD VSS ring_clk ring_rst_n ring_din ring_load ring_dout IOVSS - IOVDD - test_mode scan_en
-    - - - VDD VSS
-  }}
-  IO_SOUTH {start {
-    - - VDD VSS - - - - - rst_n core_clk status - - - - - VDD VSS
-  }}
+  IO_WEST {
+    IOVSS | IOVDD | ~6
+    smp_sync smp_data[0] smp_data[1] smp_data[2] smp_data[3] VSS smp_data[4]
+    smp_clk smp_data[5] VDD smp_data[6] smp_data[7] smp_data[8] smp_data[9] ~
+  }
+  IO_EAST {
+    sym_data[0] sym_data[1] sym_data[2] IOVSS | IOVDD | sym_data[3] sym_data[4] ~ VSS ~
+    sym_clk sym_data[5] sym_data[6] ~ VDD ~ sym_data[7] IOVSS | IOVDD | sym_valid sym_seg sym_field
+  }
+  IO_NORTH {
+    ~ ring_clk ring_rst_n ring_din ring_load ring_dout ~ VDD VSS ~
+    test_mode scan_en IOVSS | IOVDD | ~ VDD VSS ~
+  }
+  IO_SOUTH {
+    ~3 VDD ~ VSS ~ rst_n core_clk status ~ VDD ~ VSS ~2
+  }
 }
 
 set supply_masters {
@@ -57,9 +72,8 @@ make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
 # ------------------------------------------------------------------ signal and supply pads
 set block [ord::get_db_block]
 set die_side [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-set row_length [expr {$die_side - 2 * ($pad_row_offset + $pad_depth)}]
-set slot_count [expr {int($row_length / $pad_pitch + 1e-6)}]
-set slot_start [expr {$pad_row_offset + $pad_depth + floor(($row_length - $slot_count * $pad_pitch) / 2)}]
+set row_start  [expr {$pad_row_offset + $pad_depth}]
+set row_length [expr {$die_side - 2 * $row_start}]
 
 set free_supply_pads {}
 foreach {token master} $supply_masters {
@@ -81,32 +95,75 @@ proc pad_of_port {block port} {
   error "port $port has no pad"
 }
 
-foreach {row side} $pad_sides {
-  lassign $side anchor slots
-  set used [llength $slots]
-  if {$used > $slot_count} { error "$row needs $used slots, the die has $slot_count" }
-  set first [expr {$anchor eq "end" ? $slot_count - $used : 0}]
-  foreach token $slots {
-    if {$token ne "-"} {
-      if {[dict exists $free_supply_pads $token]} {
-        set names [dict get $free_supply_pads $token]
-        if {![llength $names]} { error "no $token pad left for $row" }
-        set side_name [string tolower [string range $row 3 end]]
-        set index [lsearch -glob $names "*_${side_name}*"]
-        if {$index < 0} { set index 0 }
-        set pad [lindex $names $index]
-        dict set free_supply_pads $token [lreplace $names $index $index]
-      } else {
-        set pad [pad_of_port $block $token]
-      }
-      place_pad -row $row -location [expr {$slot_start + $pad_pitch * $first}] $pad
+# Places along each row, in um from the die's west or south edge. Free
+# shares are whole microns, so that the I/O fillers close every gap; the
+# last share takes what rounding leaves.
+set pad_places {}
+foreach {row tokens} $pad_sides {
+  set pads 0
+  set gaps 0
+  set shares 0
+  foreach token $tokens {
+    if {$token eq "|"} {
+      incr gaps
+    } elseif {[regexp {^~([0-9]*)$} $token -> weight]} {
+      incr shares [expr {$weight eq "" ? 1 : $weight}]
+    } else {
+      incr pads
     }
-    incr first
+  }
+  set free [expr {$row_length - $pads * $pad_width - $gaps * $pad_gap}]
+  if {$free < 0} { error "$row needs [expr {$row_length - $free}] um, the row is $row_length um" }
+  set share [expr {$shares ? floor($free / $shares) : 0}]
+  set left [expr {$free - $share * $shares}]
+  set at $row_start
+  set place_count 0
+  foreach token $tokens {
+    if {$token eq "|"} {
+      set at [expr {$at + $pad_gap}]
+      continue
+    }
+    if {[regexp {^~([0-9]*)$} $token -> weight]} {
+      set weight [expr {$weight eq "" ? 1 : $weight}]
+      set at [expr {$at + $weight * $share}]
+      set shares [expr {$shares - $weight}]
+      if {$shares == 0} { set at [expr {$at + $left}] }
+      continue
+    }
+    if {[dict exists $free_supply_pads $token]} {
+      set names [dict get $free_supply_pads $token]
+      if {![llength $names]} { error "no $token pad left for $row" }
+      set side_name [string tolower [string range $row 3 end]]
+      set index [lsearch -glob $names "*_${side_name}*"]
+      if {$index < 0} { set index 0 }
+      set pad [lindex $names $index]
+      dict set free_supply_pads $token [lreplace $names $index $index]
+    } else {
+      set pad [pad_of_port $block $token]
+    }
+    lappend pad_places [list $row $pad $token $at]
+    place_pad -row $row -location $at $pad
+    set at [expr {$at + $pad_width}]
   }
 }
 
 dict for {token names} $free_supply_pads {
   if {[llength $names]} { error "$token pads left unplaced: $names" }
+}
+
+# No core supply pad beside a corner cell, and the sample pads north of
+# the kept corner's top edge.
+set row_end [expr {$row_start + $row_length}]
+set sample_floor [expr {$core_y0 + $kept_side}]
+foreach place $pad_places {
+  lassign $place row pad token at
+  if {$token in {VDD VSS} && ($at < $row_start + 1 || $at + $pad_width > $row_end - 1)} {
+    error "$pad stands beside a corner cell of $row"
+  }
+  if {[string match smp_* $token] && $at < $sample_floor} {
+    error "$pad ($token) starts at $at um, south of the kept corner's top edge at $sample_floor um"
+  }
+  puts [format "korcula: pad %-9s %-16s %-12s at %8.1f um" $row $pad $token $at]
 }
 
 # ------------------------------------------------------------------ corners, fill, bond pads

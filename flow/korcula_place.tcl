@@ -40,7 +40,7 @@ foreach {west east} $capture_macros {
 # ------------------------------------------------------------------ global placement
 # The target density leaves the engine region room for the clock tree,
 # hold buffers and the scan output muxes.
-global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.74 -pad_left 1 -pad_right 1
 
 # ------------------------------------------------------------------ buffering
 # scan_en and test_mode are held by case analysis in the functional

@@ -42,7 +42,7 @@ set utilization [flow_setting flow/korcula_floorplan.tcl {^set utilization\s+([0
 set kept_share  [flow_setting flow/korcula_floorplan.tcl {^set kept_share\s+([0-9.]+)}]
 set signal_layers [flow_setting flow/korcula_floorplan.tcl {set_routing_layers -signal (\S+)}]
 set clock_layers  [flow_setting flow/korcula_floorplan.tcl {set_routing_layers .*-clock (\S+)}]
-result [expr {$utilization == 0.52}] settings "starting utilization $utilization"
+result [expr {$utilization == 0.70}] settings "starting utilization $utilization"
 result [expr {$kept_share == 0.2}] settings "kept corner share $kept_share of the core side"
 result [expr {[lindex [split $signal_layers -] end] eq "Metal5" && [lindex [split $clock_layers -] end] eq "Metal5"}] \
   settings "signal layers $signal_layers, clock layers $clock_layers"
@@ -179,6 +179,7 @@ set port_sides {
 set wrong_side {}
 set low_samples {}
 set signal_pads 0
+set pad_ports {}
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -192,6 +193,7 @@ foreach bterm [$block getBTerms] {
   }
   if {$pad eq "" || $expected eq ""} { lappend wrong_side "$port (no pad or no side)"; continue }
   incr signal_pads
+  dict set pad_ports [$pad getName] $port
   set side [side_of [$pad getBBox]]
   if {$side ne $expected} { lappend wrong_side "$port on $side" }
   if {$expected eq "west" && [[$pad getBBox] yMin] < $kept_y1} { lappend low_samples $port }
@@ -219,6 +221,121 @@ dict for {side counts} $supply_counts {
   }
 }
 result [expr {![llength $supply_faults]}] pads "supply pads per side: [expr {[llength $supply_faults] ? $supply_faults : {as planned}}]"
+
+# Each side's row as {instance master start end} in row order, west and
+# east from south to north, north and south from west to east: its pad
+# cells and the corner cells at its ends. The I/O fillers are left out.
+proc corner_sides {box} {
+  global die
+  list [expr {[$box xMin] - [$die xMin] < [$die xMax] - [$box xMax] ? "west" : "east"}] \
+       [expr {[$box yMin] - [$die yMin] < [$die yMax] - [$box yMax] ? "south" : "north"}]
+}
+set rows {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {[string match sg13g2_IOPad* $master]} {
+    set sides [list [side_of $box]]
+  } elseif {$master eq "sg13g2_Corner"} {
+    set sides [corner_sides $box]
+  } else {
+    continue
+  }
+  foreach side $sides {
+    set span [expr {$side in {west east} ? [list [$box yMin] [$box yMax]] : [list [$box xMin] [$box xMax]]}]
+    dict lappend rows $side [list $inst $master {*}$span]
+  }
+}
+dict for {side cells} $rows { dict set rows $side [lsort -integer -index 2 $cells] }
+
+proc port_of {inst} {
+  global pad_ports
+  expr {[dict exists $pad_ports [$inst getName]] ? [dict get $pad_ports [$inst getName]] : ""}
+}
+
+# The kit's IOVdd pad breaks contact spacing rule Cnt.b where it abuts
+# another pad; 1 um of row, the narrowest I/O filler, clears it. No core
+# supply pad stands beside a corner cell: a whole pad slot of 80 um
+# stays between them.
+set iovdd_gaps {}
+set iovdd_ok 1
+set corner_gaps {}
+set corner_ok 1
+dict for {side cells} $rows {
+  set corners [lsearch -all -inline -index 1 $cells sg13g2_Corner]
+  for {set i 0} {$i < [llength $cells]} {incr i} {
+    lassign [lindex $cells $i] inst master start end
+    if {$master eq "sg13g2_IOPadIOVdd"} {
+      set gaps {}
+      if {$i > 0} { lappend gaps [expr {$start - [lindex $cells $i-1 3]}] }
+      if {$i < [llength $cells] - 1} { lappend gaps [expr {[lindex $cells $i+1 2] - $end}] }
+      if {[llength $gaps] != 2 || [tcl::mathfunc::min {*}$gaps] < $dbu} { set iovdd_ok 0 }
+      lappend iovdd_gaps "[$inst getName] [join [lmap gap $gaps { format %.1f [um $gap] }] /]"
+    }
+    if {$master in {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
+      set distances [lmap corner $corners {
+        lassign $corner - - corner_start corner_end
+        expr {$corner_end <= $start ? $start - $corner_end : $corner_start - $end}
+      }]
+      set nearest [tcl::mathfunc::min {*}$distances]
+      if {$nearest < 80 * $dbu} { set corner_ok 0 }
+      lappend corner_gaps [format "%s %.1f" [$inst getName] [um $nearest]]
+    }
+  }
+}
+result $iovdd_ok pads "IOVDD pads' gaps to the pad or corner cells beside them, at least 1 um: [join $iovdd_gaps {, }] um"
+result $corner_ok pads "core supply pads' distance to the nearest corner cell, at least 80 um: [join $corner_gaps {, }] um"
+
+# The west side's sample pads form one run, with core supply pads among
+# them, and smp_clk within one place of the run's middle.
+set west_cells [dict get $rows west]
+set samples [lsearch -all [lmap cell $west_cells { string match smp_* [port_of [lindex $cell 0]] }] 1]
+set run [lrange $west_cells [lindex $samples 0] [lindex $samples end]]
+set strangers {}
+set clock_place 0
+set place 0
+foreach cell $run {
+  lassign $cell inst master
+  incr place
+  set port [port_of $inst]
+  if {$port eq "smp_clk"} { set clock_place $place }
+  if {![string match smp_* $port] && $master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} { lappend strangers [$inst getName] }
+}
+set middle [expr {([llength $run] + 1) / 2.0}]
+result [expr {[llength $samples] == 12 && ![llength $strangers] && $clock_place && abs($clock_place - $middle) <= 1}] pads \
+  "west sample run: [llength $samples] sample pads in a run of [llength $run] pads, other pads in it: [expr {[llength $strangers] ? $strangers : {none}}], smp_clk at place $clock_place (middle $middle)"
+
+# On the east side each I/O supply pair, an IOVSS pad beside an IOVDD
+# pad, stands inside its group of six outputs, with outputs of the group
+# on both sides.
+set outputs 0
+set pairs {}
+set previous {}
+foreach cell [dict get $rows east] {
+  lassign $cell inst master
+  set port [port_of $inst]
+  foreach pattern [dict get $port_sides east] {
+    if {[string match $pattern $port]} { incr outputs }
+  }
+  if {[lsort [list [lindex $previous 1] $master]] eq {sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}} {
+    lappend pairs [list "[[lindex $previous 0] getName]/[$inst getName]" $outputs]
+    set cell {}
+  }
+  set previous $cell
+}
+set pairs_ok [expr {$outputs == 12 && [llength $pairs] == 2}]
+set pair_places {}
+foreach pair $pairs group {0 1} {
+  lassign $pair names before
+  if {$group eq "" || $before <= 6 * $group || $before >= 6 * $group + 6} { set pairs_ok 0 }
+  lappend pair_places "$names after output $before"
+}
+result $pairs_ok pads "east I/O supply pairs inside outputs 1-6 and 7-12 of $outputs: [join $pair_places {, }]"
+
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+result [expr {[$die dx] == [$die dy] && $die_width * $die_height <= 5e6}] pads \
+  [format "die %.1f x %.1f um, %.0f um2 (square, at most 5000000 um2)" $die_width $die_height [expr {$die_width * $die_height}]]
 
 # ------------------------------------------------------------------ macros
 # The side of the macro that holds its signal pins.

@@ -12,10 +12,10 @@ read_def $::env(KORCULA_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The core side is rounded up to 10 um, which takes up to 0.7 points
-# off the 52% start at this size; one point is allowed.
-set start_target 0.52
-set start_least  0.51
+# The core side is rounded up to 10 um, which takes up to 1 point off
+# the 70% start at this size; one point is allowed.
+set start_target 0.70
+set start_least  0.69
 set kept_share   0.2
 
 # Flops count at the size of the scan flops that replace them.

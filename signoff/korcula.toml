@@ -13,22 +13,11 @@ design = "design.json"
 [vars]
 power_run = "workload"
 flow      = "build/flow/korcula"
-base      = "build/base/src/build/flow/korcula"
 
 [files]
-synth = "$base/synth.v"
+synth = "$flow/synth.v"
 def   = "$flow/final.def"
 gds   = "$flow/final.gds"
-
-# ------------------------------------------------------------------ frozen
-# Release 2.2 adds straps from the pad ring to the core ring on the north
-# and south sides of release 2.1's routed layout. Only TopMetal1, TopVia2
-# and TopMetal2 may change; every layer listed stays release 2.1's.
-[frozen]
-start  = "$base/final.def"
-keep   = ["netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1"]
-reason = "release 2.2 straps the north and south core supply pads to the core ring in the top metals alone"
 
 # ------------------------------------------------------------------ goals
 # Since release 2.0 the chip draws 15% less than release 1.1 in the peak
@@ -38,16 +27,16 @@ figure = "power_mw"
 max = 56.4
 
 # Release 2.1's design target for the clock network's power, which
-# release 2.2 keeps.
+# release 3.0 keeps.
 [[goal]]
 figure = "clock_power_mw"
 max = 7.1
 
-# Release 2.2's straps may not raise the drop above release 2.1's 5.6 mV
-# in the workload window (run r28).
+# Release 3.0 may not drop more than release 2.2, 0.265% on VDD in the
+# workload window (run r35), the sign-off's figure.
 [[goal]]
 figure = "ir_drop_pct"
-max = 0.467
+max = 0.265
 
 # ------------------------------------------------------------------ decks
 # The kit's extra rules take over an hour on this die; the release bars
