@@ -826,6 +826,17 @@ power-bist: $(FLOW_DIR)/final.def
 	$(SIGNOFF) run signoff/korcula.toml -D power_run=bist --only bench,placement,power,ir,goals \
 	  --out $(POWER_BIST_DIR) -j $(THREADS)
 
+# ------------------------------------------------------------------ load map
+# The workload window's power by nearest core side, which places the core
+# supply pads. It goes to its committed copy too.
+LOAD_MAP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+                $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+
+.PHONY: load-map
+load-map: $(FLOW_DIR)/final.def build/signoff/korcula/power/instances.tsv
+	python3 scripts/load_map.py --def $< --power build/signoff/korcula/power/instances.tsv \
+	  $(addprefix --lef ,$(LOAD_MAP_LEFS)) | tee $(MAP_COPIES)/load_map.txt
+
 # ------------------------------------------------------------------ power breakdown
 # Each window's power by cell class and register group, from the
 # sign-off's per-instance table and activity.

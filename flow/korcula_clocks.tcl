@@ -228,7 +228,8 @@ proc arrival_of {iterm} {
   get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
 }
 
-proc move_up {iterm target} {
+# A net earlier than earliest is not taken.
+proc move_up {iterm target {earliest -1e9}} {
   set best [$iterm getNet]
   set best_error 1e9
   set net $best
@@ -237,7 +238,8 @@ proc move_up {iterm target} {
     if {$driver eq "NULL"} break
     set output [lindex [lmap it [$driver getITerms] { expr {[$it isOutputSignal] ? $it : [continue]} }] 0]
     set error [expr {abs([arrival_of $output] - $target)}]
-    if {$error < $best_error && ([llength [input_loads $net]] < 8 || $net eq [$iterm getNet])} {
+    if {$error < $best_error && [arrival_of $output] >= $earliest &&
+        ([llength [input_loads $net]] < 8 || $net eq [$iterm getNet])} {
       set best $net
       set best_error $error
     }

@@ -254,9 +254,19 @@ set sym_mux [$block findInst [string map {/ \\/} u_core/u_sym_clk_mux/u_cell]]
 set means {}
 dict for {clock sinks} [clock_sinks] { dict set means $clock [mean [lmap sink $sinks { lindex $sink 1 }]] }
 set offset [expr {[dict get $means sym_clk] - [mean [core_register_arrivals]]}]
-set net [move_up $divider_clock [expr {[arrival_of $divider_clock] - $offset}]]
-puts [format "korcula: divider clock moved to %s, %.3f ns earlier" [$net getName] $offset]
+
+# In the shift and capture modes the divider is a port register, whose
+# clock the sign-off holds within 1.2 ns of the port registers' mean, so
+# no net more than divider_lead ahead of the core registers' mean is
+# taken. The sym_clk registers then stay later by the rest, within their
+# offset target.
+set divider_lead 1.15
+set earliest [expr {[mean [core_register_arrivals]] - $divider_lead}]
+set before [arrival_of $divider_clock]
+set net [move_up $divider_clock [expr {$before - $offset}] $earliest]
 estimate_parasitics -placement
+puts [format "korcula: divider clock moved to %s, %.3f ns earlier, %.3f ns ahead of the core registers" [$net getName] \
+  [expr {$before - [arrival_of $divider_clock]}] [expr {[mean [core_register_arrivals]] - [arrival_of $divider_clock]}]]
 
 set net [move_up [$sym_mux findITerm A1] [arrival_of [$sym_mux findITerm A0]]]
 puts [format "korcula: sym mux test input on %s at %.3f ns, divider output %.3f ns" [$net getName] \

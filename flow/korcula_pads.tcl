@@ -25,27 +25,28 @@ set pad_gap 1.0
 # from the core side.
 #
 # West: the sample bus wholly north of the kept corner in one run, with
-# smp_clk in its middle and the core supply pads beside the capture
-# SRAMs that they feed. East: one I/O supply pair in the middle of each
-# six outputs, the core supply pads at bank3 and sym_out. North and
-# south: two pairs of core supply pads under the banks and the engine.
-# No core supply pad stands beside a corner cell.
+# smp_clk in its middle. East: one I/O supply pair in the middle of each
+# six outputs. The core supply pads stand at the load that they feed, by
+# the first layout's power along each side (record r37): west
+# at its median, east at its quartiles, north and south in two pairs
+# about the middle half of the side's load. None stands beside a corner
+# cell.
 set pad_sides {
   IO_WEST {
     IOVSS | IOVDD | ~6
-    smp_sync smp_data[0] smp_data[1] smp_data[2] smp_data[3] VSS smp_data[4]
-    smp_clk smp_data[5] VDD smp_data[6] smp_data[7] smp_data[8] smp_data[9] ~
+    smp_sync smp_data[0] smp_data[1] smp_data[2] VDD smp_data[3] smp_data[4]
+    smp_clk VSS smp_data[5] smp_data[6] smp_data[7] smp_data[8] smp_data[9] ~
   }
   IO_EAST {
     sym_data[0] sym_data[1] sym_data[2] IOVSS | IOVDD | sym_data[3] sym_data[4] ~ VSS ~
     sym_clk sym_data[5] sym_data[6] ~ VDD ~ sym_data[7] IOVSS | IOVDD | sym_valid sym_seg sym_field
   }
   IO_NORTH {
-    ~ ring_clk ring_rst_n ring_din ring_load ring_dout ~ VDD VSS ~
-    test_mode scan_en IOVSS | IOVDD | ~ VDD VSS ~
+    ~ ring_clk ring_rst_n ring_din ring_load ring_dout ~2 VDD VSS ~2 VDD VSS ~
+    test_mode scan_en IOVSS | IOVDD | ~
   }
   IO_SOUTH {
-    ~3 VDD ~ VSS ~ rst_n core_clk status ~ VDD ~ VSS ~2
+    ~5 VDD VSS rst_n core_clk status VDD VSS ~3
   }
 }
 
