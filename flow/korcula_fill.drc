@@ -42,20 +42,31 @@ suffix = $suffix.to_s
 # outlines, so a 2 um margin covers the fill's spacing to their layers.
 # NWell and the buried layer are kept 1.1 um away in their own right.
 #
-# One pattern holds a diffusion square and a poly bar above it, 1.1 um
-# apart, so that poly fill never crosses diffusion fill and forms no
-# device. Each brings about a quarter of its area, which lifts the
-# chip's poly density over 15%.
+# A pattern holds a diffusion box and a poly box above it, 1.1 um apart,
+# so that poly fill never crosses diffusion fill and forms no device. In
+# the smaller die the SRAMs and the pad ring take a larger share of the
+# area and the cells bring about 9% of poly, so the large pattern gives
+# 42% of its area to poly and 28% to diffusion, which lifts the chip's
+# poly density over 15% and its diffusion density over 35%. The small
+# pattern fills what the large one leaves.
 if $front != "0"
   wells = input(31, 0) | input(32, 0)
   front_area = inside - instances.sized(2.0) - wells.sized(1.1)
 
-  front_cell = fill_pattern("korcula_front_fill")
-  front_cell.shape(1, 22, box(1.2, 0.55, 4.6, 3.95))
-  front_cell.shape(5, 22, box(0.5, 5.05, 5.3, 7.45))
-  front_cell.origin(0.0, 0.0)
-  front_cell.dim(5.8, 8.0)
-  front_area.fill(front_cell, hstep(5.8, 0.0), vstep(0.0, 8.0))
+  front_large = fill_pattern("korcula_front_fill_large")
+  front_large.shape(1, 22, box(0.4, 0.55, 5.4, 4.55))
+  front_large.shape(5, 22, box(0.4, 5.65, 5.4, 11.65))
+  front_large.origin(0.0, 0.0)
+  front_large.dim(5.8, 12.2)
+
+  front_small = fill_pattern("korcula_front_fill")
+  front_small.shape(1, 22, box(1.2, 0.55, 4.6, 3.95))
+  front_small.shape(5, 22, box(0.5, 5.05, 5.3, 7.45))
+  front_small.origin(0.0, 0.0)
+  front_small.dim(5.8, 8.0)
+
+  rest = front_area.fill_with_left(front_large, hstep(5.8, 0.0), vstep(0.0, 12.2))
+  rest.fill(front_small, hstep(5.8, 0.0), vstep(0.0, 8.0), multi_origin)
 end
 
 # ------------------------------------------------------------------ Metal1 to Metal5
