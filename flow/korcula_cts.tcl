@@ -281,6 +281,30 @@ if {[llength $scan_loads]} {
   set cell [buffer_loads $divider_q $scan_loads sg13g2_dlygate4sd3_1 divider_scan_delay]
   [[$cell findITerm X] getNet] setSigType SIGNAL
 }
+# ------------------------------------------------------------------ idle clock buffers
+# A leaf whose only sink moved up the tree keeps a buffer that drives
+# nothing, and the extraction then gives its net no parasitics. Such
+# buffers go, and so does a branch above them that is left idle.
+set idle_buffers 0
+while 1 {
+  set idle {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]]} { lappend idle [list $inst $net] }
+  }
+  if {![llength $idle]} break
+  foreach pair $idle {
+    lassign $pair inst net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr idle_buffers
+  }
+}
+puts "korcula: $idle_buffers clock buffers that drove nothing removed"
+
 estimate_parasitics -placement
 report_clock_figures "with the divider early"
 
