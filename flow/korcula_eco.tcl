@@ -12,12 +12,19 @@ routing_settings
 # Routing moves some leaves away from the placement's estimate, so the
 # leaves are evened out once more on the extracted layout, without
 # derates. A core leaf whose latest sink lies more than the skew target
-# less 30 ps below the latest core sink gets a leaf buffer sized to bring
-# it nearest the core's median, and a sample leaf 30 ps or more below
-# the latest sample register one sized to bring it within 15 ps of it.
-# The SRAMs stay where the tree stage put them, ahead of plan rather than
-# behind it, since a later SRAM clock takes hold from its inputs.
-# The new nets are routed with the repair's.
+# less 50 ps below the latest core sink gets a leaf buffer sized to bring
+# it nearest the core's median, and a sample leaf more than 100 ps below
+# the samples' median one aimed 45 ps below that median. The new leaf
+# nets have no wire in this estimate: sample leaves 40 to 80 ps early
+# that were so padded came 35 to 60 ps later than aimed in the hand-off
+# parasitics and set the spread, so only a leaf that a buffer cannot
+# overshoot gets one.
+# An SRAM stays where the tree stage put it, ahead of plan rather than
+# behind it, since a later SRAM clock takes hold from its inputs, unless
+# its planned lead puts it below the core floor: then it gets a leaf
+# buffer toward the floor. In the smaller die the hand-off parasitics
+# read the spread of both groups 10 to 30 ps wider than this estimate,
+# which the margins take. The new nets are routed with the repair's.
 # The leaves are timed at the sign-off's slow RC corner, 12% above the
 # rules' nominal capacitance, which this extraction already gives 5%
 # more than the sign-off's, so the factor is 1.07. The repair's own
@@ -29,7 +36,7 @@ report_clock_figures "routed"
 global_route -start_incremental
 
 set core_arrivals [core_register_arrivals]
-set core_floor [expr {[tcl::mathfunc::max {*}$core_arrivals] - [dict get $clock_targets core_skew_ns] + 0.03}]
+set core_floor [expr {[tcl::mathfunc::max {*}$core_arrivals] - [dict get $clock_targets core_skew_ns] + 0.05}]
 set core_middle [percentile $core_arrivals 0.5]
 set core_added 0
 dict for {key leaf} [core_leaves] {
@@ -38,8 +45,18 @@ dict for {key leaf} [core_leaves] {
   pad_leaf $net $pins $core_middle eco_core_leaf_[incr core_added]
 }
 
+set sram_lead [dict get $planned_skew sram_early_ns]
+set sram_added 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [clock_iterm $inst]
+  if {[sink_arrival [sta::db_to_sta_pin $pin]] + $sram_lead >= $core_floor} continue
+  pad_leaf [$pin getNet] [input_loads [$pin getNet]] [expr {$core_floor - $sram_lead}] \
+    eco_sram_leaf_[incr sram_added] [list $pin]
+}
+
 set samples [sample_registers]
-set latest_sample [tcl::mathfunc::max {*}[lmap inst $samples { sample_insertion $inst }]]
+set middle_sample [percentile [lmap inst $samples { sample_insertion $inst }] 0.5]
 set sample_leaves {}
 foreach inst $samples {
   set iterm [clock_iterm $inst]
@@ -50,13 +67,13 @@ dict for {name pins} $sample_leaves {
   set net [[lindex $pins 0] getNet]
   set loads [lmap iterm [input_loads $net] { expr {[is_sink [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]} }]
   set latest [tcl::mathfunc::max {*}[lmap iterm $loads { sink_arrival [sta::db_to_sta_pin $iterm] }]]
-  if {$latest_sample - $latest < 0.03} continue
-  pad_leaf $net $loads [expr {$latest_sample - 0.015}] eco_sample_leaf_[incr sample_added]
+  if {$middle_sample - $latest < 0.1} continue
+  pad_leaf $net $loads [expr {$middle_sample - 0.045}] eco_sample_leaf_[incr sample_added]
 }
 detailed_placement
 global_connect
-puts [format "korcula: routed clock leaves: %d core leaves below %.3f ns, %d sample leaves below %.3f ns" \
-  $core_added $core_floor $sample_added [expr {$latest_sample - 0.03}]]
+puts [format "korcula: routed clock leaves: %d core leaves below %.3f ns, %d SRAMs, %d sample leaves below %.3f ns" \
+  $core_added $core_floor $sram_added $sample_added [expr {$middle_sample - 0.1}]]
 unset_timing_derate
 report_clock_figures "with routed leaves"
 
