@@ -495,9 +495,8 @@ $(HANDOFF_DIR)/pad_map.txt $(HANDOFF_DIR)/spare_cells.txt &: $(HANDOFF_DIR)/maps
 	  $(OPENROAD_RUN) scripts/write_maps.tcl > $(HANDOFF_DIR)/maps.log 2>&1 || (tail -20 $(HANDOFF_DIR)/maps.log; exit 1)
 
 # Checksums of every view. The release's own are committed by
-# make released-views; the LEF, netlists and maps of a build of the same
-# commit must equal them, while the GDS and the parasitics carry dates
-# and the order of extraction.
+# make released-views, and the LEF, netlists and maps of a build of the
+# same commit must equal them. The other views are listed, not compared.
 HANDOFF_SUMS   = $(HANDOFF_DIR)/views.sha256
 RELEASED_VIEWS = doc/maps/released_views.sha256
 STABLE_VIEWS   = korcula_chip\.lef|korcula_chip\.v|korcula_chip_pg\.v|pad_map\.txt|spare_cells\.txt

@@ -313,3 +313,39 @@ S7 by the kit's whole DRC deck on the first GDS.
      - moderate
      - No strap is wider than 30 um.
      - ``make kit-drc`` on release 2.2's GDS, which counts every marker outside the kit's cells (record r32)
+
+7 Release 3.0
+=============
+
+The findings on the plan for release 3.0 are listed in the following
+table, with the decision that release 3.0 carries and the check or run
+that covers it.
+
+.. list-table:: Release 3.0
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Id
+     - Finding
+     - Decision
+     - Covered by
+   * - D1
+     - The kit's IOVdd pad breaks Cnt.b where it abuts another pad. Release 2.2 left a whole 80 um slot on each side of it, and in slots of 80 um the east row would need 1,760 um against 1,540 um, so the die would be pad-limited.
+     - A 1 um filler gap (``sg13g2_Filler200``) on each side of every IOVDD pad, with every place taken from the pad stage's order table (specification 16.3).
+     - The pad stage's table and the floorplan check's pad rules (IOVDD gaps of at least 1 um, core supply pads at least 80 um from a corner cell, the sample run, the east pairs, a square die of at most 5,000,000 um2), with a bad case in ``make check-floorplan-fails``; the test layout through the kit's deck (record r37); the sign-off's DRC and ``make kit-drc`` on the release GDS (the release runs)
+   * - D2
+     - The outline rule asked for no overflow at global route, but every run of releases 2.0 to 2.2 had 4 edges over capacity at 52%, and at 70% the rows left by the macros fall from about 1.82 to 1.14 mm2, so the rule had no passing case and no fallback.
+     - Overflow no worse than release 2.2's 4 edges, each with free tracks beside it, and setup at slow within 5% of the period at placement. If 70% fails after the fixes that the congestion map and the paths call for, the core side grows in 10 um steps up to 1,470 um, each step recorded, and the utilization target follows.
+     - Record r37's outline trials at ``S`` = 1,420 um, with overflow, congestion map and worst paths
+   * - D3
+     - The plan committed the GDS, LEF, netlist, SPEF and SDC, which the requirements keep out of the repository, and left out the Liberty views that make must build.
+     - The views are built, not committed. The release's checksums are committed, and a build's LEF, netlists, pad map and spare-cell map must equal them. The other views are listed with their checksums but not compared.
+     - ``make handoff``, ``make released-views`` and ``make handoff-unchanged`` in the release build
+   * - D4
+     - Release 3.0 departs from the requirements' physical description (52% starting utilization) and from the first outline.
+     - The departure, in starting utilization, die, pad places and masks alone, is stated in the specification (section 16) and the README, whose targets table gives release 2.2 beside release 3.0.
+     - Specification, section 16, and the README's targets table
+   * - D5
+     - Release 2.2's frozen table and its targets against release 2.1 cannot hold for a layout in which every mask is new.
+     - The frozen table is dropped, and the current-density targets are set against release 2.2's figures (specification 16.6).
+     - The release run's list of checks, which has no frozen check, and ``make check-current-density`` with release 2.2's figures as bounds

@@ -184,6 +184,7 @@ The die is 2,410 um square with a core of 1,650 um. The pad cells stand
 them. There are 22 slots of 80 um on each side. The sides hold the pads
 below, listed from south to north on the west and east sides and from west
 to east on the north and south sides. The pad map gives the exact slots.
+Release 3.0 has a smaller die and new pad places (section 12).
 
 .. list-table:: Pads by side
    :header-rows: 1
@@ -219,7 +220,8 @@ instance of a fill cell whose name begins with ``korcula_`` and ends in
 ``_fill``, ``_large``, ``_small`` or ``_bar``, placed in the top cell, so
 the instances inside the corner can be deleted as a whole. The core power
 ring passes outside it. Routes to the added blocks must come from the
-south or west pads or from the core ring.
+south or west pads or from the core ring. In release 3.0 the corner is
+283.5 um square (section 12.3).
 
 4 Supplies
 ==========
@@ -487,3 +489,120 @@ the workload window and 35.4 mA in the BIST window.
 The worst static drop is 3.19 mV on VDD and 2.04 mV on VSS in the
 workload window, and 3.42 and 2.27 mV in the BIST window. The I/O
 supplies are unchanged from release 2.1.
+
+12 Release 3.0
+==============
+
+Release 3.0 is release 2.2's chip laid out afresh in a die of 2,180 um,
+18% less area than the 2,410 um of earlier releases, to lower its cost.
+The function, ports, ring frame, pad cells and the side of each pad are
+release 2.2's, so hosts see no difference, but the package sees a new die
+and a new place for every bond pad. Release 2.2 (commit 0b40322) remains
+the chip in the first outline (specification, section 16).
+
+12.1 Die and pad ring
+---------------------
+
+The die is 2,180 um square, and the core is (380.16, 381.78) to
+(1800.00, 1799.28) um. The pad cells stand 140 um inside the die edge as
+before, in rows between the corner cells from 320 to 1,860 um along each
+side. Each bond pad, 70 um square, lies in the 70 um just outside its pad
+cell and is centred on it, so every bond-pad centre is 105 um from the
+die edge (x 105 and 2,075 um on the west and east, y 2,075 and 105 um on
+the north and south).
+
+The bond-pad centres along each side are given in the next table, in um
+from the die's south-west corner, with the pads in row order (west and
+east from the south, north and south from the west). Signal pads are
+named after their port (``u_pad_smp_data_0`` for ``smp_data[0]``), and
+supply pads by net and side, with an index from the south or west where
+a side has two. The hand-off pad map gives every pad cell's and bond
+pad's coordinates.
+
+.. table:: Bond-pad centres along each side (um)
+
+   =====  ================  =====  ================  =====  ================  =====  ================  =====
+   Place  West              y      East              y      North             x      South             x
+   =====  ================  =====  ================  =====  ================  =====  ================  =====
+   1      IOVSS             360    ``sym_data[0]``   360    ``ring_clk``      431    VDD               970
+   2      IOVDD             441    ``sym_data[1]``   440    ``ring_rst_n``    511    VSS               1,050
+   3      ``smp_sync``      738    ``sym_data[2]``   520    ``ring_din``      591    ``rst_n``         1,130
+   4      ``smp_data[0]``   818    IOVSS             600    ``ring_load``     671    ``core_clk``      1,210
+   5      ``smp_data[1]``   898    IOVDD             681    ``ring_dout``     751    ``status``        1,290
+   6      ``smp_data[2]``   978    ``sym_data[3]``   762    VDD               973    VDD               1,370
+   7      VDD               1,058  ``sym_data[4]``   842    VSS               1,053  VSS               1,450
+   8      ``smp_data[3]``   1,138  VSS               946    VDD               1,275
+   9      ``smp_data[4]``   1,218  ``sym_clk``       1,050  VSS               1,355
+   10     ``smp_clk``       1,298  ``sym_data[5]``   1,130  ``test_mode``     1,506
+   11     VSS               1,378  ``sym_data[6]``   1,210  ``scan_en``       1,586
+   12     ``smp_data[5]``   1,458  VDD               1,314  IOVSS             1,666
+   13     ``smp_data[6]``   1,538  ``sym_data[7]``   1,418  IOVDD             1,747
+   14     ``smp_data[7]``   1,618  IOVSS             1,498
+   15     ``smp_data[8]``   1,698  IOVDD             1,579
+   16     ``smp_data[9]``   1,778  ``sym_valid``     1,660
+   17                              ``sym_seg``       1,740
+   18                              ``sym_field``     1,820
+   =====  ================  =====  ================  =====  ================  =====  ================  =====
+
+12.2 Supplies
+-------------
+
+The supply pads are those of release 2.2 on the same sides. The core
+supply pads stand at their loads instead of near the ends of the rows,
+and each IOVSS pad stands beside an IOVDD pad, 1 um apart. The next table
+gives the pad cells' spans along each side.
+
+.. list-table:: Supply pads (um along the side)
+   :header-rows: 1
+
+   * - Side
+     - Core supply (VDD, VSS)
+     - I/O supply (IOVSS, IOVDD)
+   * - West
+     - VDD 1,018 to 1,098 and VSS 1,338 to 1,418, inside the sample run
+     - 320 to 481, at the south end
+   * - East
+     - VSS 906 to 986, VDD 1,274 to 1,354
+     - 560 to 721 and 1,458 to 1,619, each in the middle of six outputs
+   * - North
+     - two VDD and VSS pairs, 933 to 1,093 and 1,235 to 1,395
+     - 1,626 to 1,787, at the east end
+   * - South
+     - two VDD and VSS pairs, 930 to 1,090 and 1,330 to 1,490
+     - none
+
+Every core supply pad is strapped to the core ring on its own cell. The
+pad currents at 1.25 times each window's power come from the current
+check in the release runs (README).
+
+12.3 Reserved corner
+--------------------
+
+The reserved corner of section 3 is now 283.5 um square, from x 380.16 to
+663.66 um and y 381.78 to 665.28 um in die coordinates, at the core's
+south-west corner. It holds fill only, as before, for the process monitor
+and thermal sensor. The nearest pads are the west I/O supply pair
+(y 320 to 481 um), and the south side has no pad west of x 930 um.
+
+12.4 Changes seen by the package and at mask assembly
+-----------------------------------------------------
+
+The changes from release 2.2 are these:
+
+* The die is 2,180 um square instead of 2,410 um, and every bond pad has
+  a new place.
+* The core supply pads are spread along the sides at their loads, and
+  the west VDD and VSS pads stand inside the sample run.
+* The I/O supply pads stand in IOVSS and IOVDD pairs. Each IOVDD pad is
+  1 um from its neighbours, and the other pads abut except where a row
+  leaves free length.
+* Every mask is new, so mask assembly takes the whole GDS of release 3.0.
+* Every hand-off view is written again, the LEF and the pad map included.
+  ``make released-views`` commits the release's checksums, and
+  ``make handoff-unchanged`` checks a build's LEF, netlists, pad map and
+  spare-cell map against them. The other views are listed with their
+  checksums but not compared.
+* The scan chains are stitched anew, four chains of 1,648, 1,648, 1,648
+  and 1,647 flops on the same ports, so scan patterns must be generated
+  again from release 3.0's netlist.
+* The spare cells are placed anew on a grid of 203 x 202 um.

@@ -772,7 +772,9 @@ the pads (180 um) and a 60 um power-ring gap on each side, a core of side
 ``S`` gives a die of ``S + 760`` um with 22 pad slots of 80 um a side at
 ``S`` = 1,640 um. Utilization is the standard-cell and macro area over the
 core area less the kept corner, 52% at the start. The first synthesis sets
-``S`` (README).
+``S`` (README). This is the first outline, which releases 1.0 to 2.2
+keep. Release 3.0 lays the same floorplan out at 70% in a die of 2,180 um
+(section 16).
 
 The floorplan follows the data from west to east. The south-west core corner,
 a square one fifth of the core side, stays free of cells, straps and signal
@@ -792,8 +794,10 @@ The core ring and grid are on TopMetal1 (vertical) and TopMetal2
 core rails lie in their inner 40 um on TopMetal1, VSS at the inner edge and
 VDD behind it, and straps join them to the ring on every side, so that each
 of the twelve core supply pads feeds the ring through a strap of its own net
-on its own cell (release 2.2, section 15). Metal1 rails follow the rows. Horizontal Metal5 straps over bank0
-and bank1 reach their vertical Metal4 supply pins. The six rotated SRAMs have
+on its own cell (release 2.2, section 15). From release 3.0 the grid
+stage draws these straps with the rest of the grid (section 16.4). Metal1
+rails follow the rows. Horizontal Metal5 straps over bank0 and bank1 reach
+their vertical Metal4 supply pins. The six rotated SRAMs have
 those pins running horizontally, so vertical TopMetal1 straps over them reach
 the pins through stacked vias. The grid stops at the kept corner. Signals route
 on Metal1 to Metal5.
@@ -1010,3 +1014,149 @@ each window is no higher than release 2.1's, and every element of the grid,
 the straps included, is within its current limit. Each net has only two pads
 in one half of the die (VSS in the north, VDD in the south), which carry
 about 1.5 times the mean at a uniform load, so no upper ratio is set.
+
+16 Release 3.0
+==============
+
+Release 3.0 is release 2.2 laid out afresh in a smaller die, to lower its
+cost, with release 2.2's RTL, function, ports and pad cells on the same
+sides. It departs from the first outline (sections 11 and 12) in starting
+utilization, die, pad places and masks alone. Release 2.2 (commit
+0b40322) remains the chip in the first outline, built and signed off from
+its own commit.
+
+16.1 Outline
+------------
+
+The core is sized for 70% starting utilization instead of 52%. The
+standard cells, with every flop counted at the size of its scan twin,
+take 659,979 um2 and the SRAMs 691,602 um2. Over the core less the kept
+corner (96% of the core area) this needs a side ``S`` of 1,418.2 um,
+rounded up to 1,420 um (69.82%). The die is ``S`` + 760 = 2,180 um
+square (4,752,400 um2), 18% less than the first outline's 2,410 um
+(5.81 mm2) and below the locked limit of 5,000,000 um2. The row grid
+snaps the core to (380.16, 381.78) to (1800.00, 1799.28) um. The kept
+corner is 283.5 um square (x 380.16 to 663.66 um, y 381.78 to
+665.28 um) and holds fill only.
+
+The outline was judged at placement and global route before any detailed
+routing (record r37). With an 80 um capture channel and a 40 um gap above
+the kept corner, 12 global-route edges were over capacity, against 4 to 5
+in release 2.2. A 100 um channel and a 50 um gap left one (Metal4, 18
+tracks on 17), and none once the pads stood at their loads, so 70% held.
+
+16.2 Floorplan
+--------------
+
+The floorplan of section 11 is kept, with every macro place computed from
+the core. The capture SRAMs (R90 and R270) stand about 50 um above the
+kept corner in two stacked pairs 40 um apart, the pins of each pair
+facing across a 100 um channel whose mouth a soft blockage keeps for
+wires. bank2 stands 30 um east of the capture band, bank3 on the core's
+east edge, and bank0 and bank1 at the north and south edges, centred on
+the engine. The engine region between bank2 and bank3 narrows from about
+920 um to about 670 um, and global placement aims at a density of 0.74
+(0.62 in the first outline) with one site of padding on each side.
+
+16.3 Pad ring
+-------------
+
+The pad rows run between the corner cells, ``S`` + 120 = 1,540 um a side,
+and hold release 2.2's 54 pad cells with the same count on each side.
+Each IOVDD pad has a 1 um gap (``sg13g2_Filler200``) on both sides,
+because the kit's IOVdd pad has contacts 0.085 um from its edge and
+breaks rule Cnt.b (0.18 um) where it abuts another pad.
+
+The core supply pads stand at their loads by the first layout's power
+along each side (record r37): on the west at the median, on the east at
+the quartiles, and on the north and south in two VDD and VSS pairs about
+the middle half of the load. None is closer than 80 um to a corner cell.
+The 12 sample pads and the west VDD and VSS pads form one run from
+y 698 um, north of the kept corner, with ``smp_clk`` 8th of 14. On the
+east side an IOVSS and IOVDD pair stands in the middle of each six
+outputs.
+
+Each side's order is given in the next table, from south to north or west
+to east. A ``|`` is a 1 um gap and ``~`` one share of the free length
+(``~3`` three shares), so every place follows from ``S``.
+
+.. list-table:: Pad order
+   :header-rows: 1
+
+   * - Side
+     - Pads in row order
+     - Free length
+   * - West
+     - IOVSS | IOVDD | ~6 ``smp_sync`` ``smp_data[0:2]`` VDD ``smp_data[3:4]``
+       ``smp_clk`` VSS ``smp_data[5:9]`` ~
+     - 258 um, shares of 36 um
+   * - East
+     - ``sym_data[0:2]`` IOVSS | IOVDD | ``sym_data[3:4]`` ~ VSS ~ ``sym_clk``
+       ``sym_data[5:6]`` ~ VDD ~ ``sym_data[7]`` IOVSS | IOVDD | ``sym_valid``
+       ``sym_seg`` ``sym_field``
+     - 96 um, shares of 24 um
+   * - North
+     - ~ ``ring_clk`` ``ring_rst_n`` ``ring_din`` ``ring_load`` ``ring_dout`` ~2
+       VDD VSS ~2 VDD VSS ~ ``test_mode`` ``scan_en`` IOVSS | IOVDD | ~
+     - 498 um, shares of 71 um
+   * - South
+     - ~5 VDD VSS ``rst_n`` ``core_clk`` ``status`` VDD VSS ~3
+     - 980 um, shares of 122 um
+
+16.4 Grid and straps
+--------------------
+
+The grid stage draws the grid of section 12 and release 2.2's straps
+(section 15.1) on every core supply pad, and fails if a strap enters the
+core or the kept corner, comes within 3 um of another net or of IOVSS,
+or if a core supply pad has none. ``make straps`` lists the straps by pad
+cell, and the next table gives them by side.
+
+.. list-table:: Straps from the pad ring to the core ring
+   :header-rows: 1
+
+   * - Side
+     - VDD (TopMetal2)
+     - VSS
+   * - North, south
+     - 20 north and 26 south, as in release 2.2
+     - 29 a side on TopMetal1, as in release 2.2
+   * - West, east
+     - one 30 um strap on the pad's own port, to the outer ring
+     - one 30 um strap, through TopVia2 on the pad's rail, over the outer
+       ring without a via to the inner ring
+
+The router reports a few shorts between VSS straps and the TopMetal1
+obstruction that the platform LEF gives every I/O filler, 80 um wide
+whatever the filler's width. The GDS holds no such short, and the
+sign-off's DRC and LVS decide.
+
+16.5 Fill and clock trees
+-------------------------
+
+The cells bring about 8.7% poly in the smaller die (11.3% in the first
+outline), and the first layout failed GFil.g (poly at least 15%), so a
+larger pattern (5.8 x 12.2 um, 42% poly, 28% diffusion) is filled first.
+The release candidate has 15.7% poly and 36.5% diffusion.
+
+Release 2.1's clock targets are kept. The ``sym_clk`` divider is taken
+no more than 1.15 ns ahead of the core registers' mean, because the
+sign-off holds the port registers' clocks within 1.2 ns in the shift and
+capture modes, and the first layout failed at 1.29 ns.
+
+16.6 Targets
+------------
+
+Every other target of sections 2 to 12 holds. Every mask is new, so the
+sign-off has no frozen check, and the hand-off views are checked against
+the release's own checksums.
+
+The current-density targets are the release's own. At 1.25 times the
+power of each window, all twelve core supply pads are strapped on their
+own cell, and each pad carries at least half its net's mean and no more
+than release 2.2's largest (12.373 mA in the workload window, 10.011 mA
+in BIST). No rail drops more than in release 2.2 (workload VDD 0.265%,
+VSS 0.170%, BIST VDD 0.285%, VSS 0.189%), and every grid element is
+within its current limit. With one VDD and one VSS pad on the west and
+east sides and two on the north and south an even share is not possible,
+so no upper ratio is set.
