@@ -12,7 +12,7 @@ routing_settings
 # Routing moves some leaves away from the placement's estimate, so the
 # leaves are evened out once more on the extracted layout, without
 # derates. A core leaf whose latest sink lies more than the skew target
-# less 50 ps below the latest core sink gets a leaf buffer sized to bring
+# less 40 ps below the latest core sink gets a leaf buffer sized to bring
 # it nearest the core's median, and a sample leaf more than 100 ps below
 # the samples' median one aimed 45 ps below that median. The new leaf
 # nets have no wire in this estimate: sample leaves 40 to 80 ps early
@@ -23,8 +23,10 @@ routing_settings
 # behind it, since a later SRAM clock takes hold from its inputs, unless
 # its planned lead puts it below the core floor: then it gets a leaf
 # buffer toward the floor. In the smaller die the hand-off parasitics
-# read the spread of both groups 10 to 30 ps wider than this estimate,
-# which the margins take. The new nets are routed with the repair's.
+# read the core registers' spread 15 ps wider than this estimate, and
+# each padded leaf adds about 2 uW to the clock network (at 30 ps, 456
+# leaves and 0.235 ns of spread; at 50 ps, 763 leaves and 7.11 mW, over
+# its 7.1 mW target). The new nets are routed with the repair's.
 # The leaves are timed at the sign-off's slow RC corner, 12% above the
 # rules' nominal capacitance, which this extraction already gives 5%
 # more than the sign-off's, so the factor is 1.07. The repair's own
@@ -36,7 +38,7 @@ report_clock_figures "routed"
 global_route -start_incremental
 
 set core_arrivals [core_register_arrivals]
-set core_floor [expr {[tcl::mathfunc::max {*}$core_arrivals] - [dict get $clock_targets core_skew_ns] + 0.05}]
+set core_floor [expr {[tcl::mathfunc::max {*}$core_arrivals] - [dict get $clock_targets core_skew_ns] + 0.04}]
 set core_middle [percentile $core_arrivals 0.5]
 set core_added 0
 dict for {key leaf} [core_leaves] {
@@ -70,6 +72,36 @@ dict for {name pins} $sample_leaves {
   if {$middle_sample - $latest < 0.1} continue
   pad_leaf $net $loads [expr {$middle_sample - 0.045}] eco_sample_leaf_[incr sample_added]
 }
+
+# ------------------------------------------------------------------ test mode
+# test_mode reaches the clock muxes and reset bypasses of every domain,
+# from the west band to the east edge, but only eight pins, so the
+# repairs leave its pad to drive them. In the smaller die the routed net
+# broke the 1.2 ns slew limit at slow (1.47 ns at the pad's p2c pin), so
+# a strong buffer just inside the core, below the pad, takes the net.
+set block [ord::get_db_block]
+set test_pad [$block findInst u_pad_test_mode]
+set test_net [[$test_pad findITerm p2c] getNet]
+set test_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] test_mode_drive]
+set test_branch [odb::dbNet_create $block test_mode_drive_net]
+foreach iterm [$test_net getITerms] {
+  set load [$iterm getInst]
+  if {$load eq $test_pad} continue
+  set kept [$load isDoNotTouch]
+  $load setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $test_branch
+  $load setDoNotTouch $kept
+}
+[$test_buffer findITerm A] connect $test_net
+[$test_buffer findITerm X] connect $test_branch
+set pad_box [$test_pad getBBox]
+set core_box [$block getCoreArea]
+$test_buffer setLocation [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}] \
+  [expr {[$core_box yMax] - round(10 * [$block getDbUnitsPerMicron])}]
+$test_buffer setPlacementStatus PLACED
+$test_buffer setDoNotTouch 1
+
 detailed_placement
 global_connect
 puts [format "korcula: routed clock leaves: %d core leaves below %.3f ns, %d SRAMs, %d sample leaves below %.3f ns" \
