@@ -133,6 +133,7 @@ def place_rect(rect, orient, at, size, origin):
 
 
 def read_def(path):
+    global DIE_NM
     if not os.path.isfile(path):
         raise CheckError(f"no DEF {path}")
     components = {}
@@ -147,6 +148,11 @@ def read_def(path):
                 if stripped.startswith("UNITS DISTANCE MICRONS"):
                     if int(stripped.split()[3]) != 1000:
                         raise CheckError("DEF units are not 1000 per um")
+                die = re.match(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", stripped)
+                if die:
+                    if die.group(1) != die.group(2):
+                        raise CheckError("the die is not square")
+                    DIE_NM = int(die.group(1))
                 for name in ("VIAS", "COMPONENTS", "SPECIALNETS"):
                     if stripped.startswith(name + " "):
                         section = name
@@ -174,6 +180,8 @@ def read_def(path):
     for name in SUPPLY_PINS:
         if name not in nets:
             raise CheckError(f"DEF has no special net {name}")
+    if DIE_NM is None:
+        raise CheckError("DEF has no die area from the origin")
     return components, def_vias, nets
 
 
@@ -323,8 +331,9 @@ class ShapeIndex:
 
 KIND_RANK = {"wire": 0, "via": 1, "pin": 2}
 
-# The pad rows end 320 um inside the die edge on every side.
-DIE_NM = 2410000
+# The pad rows end 320 um inside the die edge on every side. The die's
+# side comes from the DEF.
+DIE_NM = None
 PAD_ROW_NM = 320000
 
 
@@ -1116,7 +1125,7 @@ def io_supplies(args, components, macros, say):
         rates[match.group(1).replace("\\", "")] = float(match.group(2))
 
     # pads along the ring, by their distance round it
-    side = 2410000
+    side = DIE_NM
 
     def ring_position(box):
         x = (box[0] + box[2]) / 2
