@@ -329,3 +329,42 @@ grid element is a Metal1 rail at 0.227 of its limit (release 2.2: 0.212).
 
 Pending when this record was first written; the README gives the
 results of r40, r41, the kit's whole deck and CI.
+
+7 Faults of the release candidate
+=================================
+
+Builds of the release candidate before 1cbf10e failed in four places,
+each fixed in the flow before the release build:
+
+.. list-table:: Faults found on the release candidate
+   :header-rows: 1
+
+   * - Check
+     - Fault
+     - Fix
+   * - project, clock tree
+     - core skew 0.265 ns (target 0.25 ns): bank0's clock came 97 ps ahead of
+       bank1's, and with its planned lead of 0.45 ns it stood below the
+       earliest core register; sample spread 0.103 ns (target 0.100 ns): the
+       ECO's sample leaf buffers, aimed at the latest sample, came 35 to
+       60 ps later than aimed
+     - the ECO pads an SRAM that its lead puts below the core floor, and pads
+       a sample leaf only when it is more than 100 ps early (cf1213d): core
+       skew 0.220 ns, samples 83 ps
+   * - sign-off, electrical
+     - slew 1.47 ns at the ``test_mode`` pad's p2c pin in every mode at slow
+       (limit 1.2 ns): the pad drives the clock muxes and reset bypasses of
+       every domain across the die
+     - the ECO stage puts a buf_8 below the pad (1cbf10e). The same buffer at
+       placement changed the sample tree, whose spread then measured 117 to
+       136 ps after three attempts at the ECO's sample leaves, so it stays in
+       the ECO
+   * - sign-off, goals
+     - clock network 7.11 mW (goal 7.1 mW) with a core floor 50 ps inside the
+       skew target, which padded 763 leaves
+     - the floor 40 ps inside: 591 leaves, 6.76 mW, core skew 0.220 ns
+       (1cbf10e)
+   * - project, current check
+     - 6 of 12 pads strapped: the check placed the pad rows by the first
+       outline's die
+     - the die from the DEF (005e554)
