@@ -1142,7 +1142,12 @@ The release candidate has 15.7% poly and 36.5% diffusion.
 Release 2.1's clock targets are kept. The ``sym_clk`` divider is taken
 no more than 1.15 ns ahead of the core registers' mean, because the
 sign-off holds the port registers' clocks within 1.2 ns in the shift and
-capture modes, and the first layout failed at 1.29 ns.
+capture modes, and the first layout failed at 1.29 ns. After routing,
+the ECO stage pads early core clock leaves and an SRAM that its planned
+lead puts below them, which holds the core skew at 0.220 ns for about
+1.2 mW of the clock network's 6.76 mW, and a strong buffer below the
+``test_mode`` pad takes that net across the die, whose slew broke the
+1.2 ns limit when the pad drove it alone (record r38).
 
 16.6 Targets
 ------------
