@@ -41,10 +41,12 @@ and the faults of the first layout are in record r37.
    * - r40
      - fresh clone of the release commit 005e554, empty build folder,
        ``make signoff SIGNOFF_ARGS=--record``
-     - see section 6
+     - SIGNOFF PASS, 29 checks; ``make handoff-unchanged``, every project check, the BIST
+       window and the current check PASS; DEF equal to r38's; 3,458 s
    * - r41
      - ``signoff run signoff/korcula.toml --release`` on r40's build
-     - see section 6
+     - SIGNOFF PASS at the release bars, 30 checks with the lock and the record check 21 of 21;
+       1,634 s
 
 2 Timing
 ========
@@ -327,8 +329,32 @@ grid element is a Metal1 rail at 0.227 of its limit (release 2.2: 0.212).
 6 Release runs
 ==============
 
-Pending when this record was first written; the README gives the
-results of r40, r41, the kit's whole deck and CI.
+r40 and r41 are given in section 1. CI (``.ci/run``) passed from a fresh
+clone of 005e554 with an empty HOME in 1,304 s, beside the other runs.
+
+``make kit-drc`` ran the kit's whole deck on r38's GDS, which
+``scripts/same_layout.py`` found the same layout as r39's (r40's DEF is
+r38's byte for byte). Its extra rule set had not finished when the
+release was landed. ``scripts/drc_markers.py`` on the tables that had
+finished:
+
+.. code-block:: text
+
+   Pad.d1R    bondpad_70x70                  1
+   Pad.fR_*   pad cells                    ...  (as in release 2.2)
+   Pad.kR     bondpad_CDNS_701964819630    576
+   metal1_pin_Offgrid  SRAMs             6,144
+   FAIL Pad.d1R  outside the kit cells      75 first at (2034.00, 1779.44)
+   drc_markers: 1 report databases, 7445 markers inside kit cells, 75 outside
+
+Pad.d1R is the deck's recommended spacing of a bond pad to Activ
+(11.2 um). Release 2.2 had none outside the kit's cells. The markers
+stand at the west, south and east bond pads and in the band between the
+bond pads and the seal ring. Activ near them belongs to the 1 um I/O
+fillers beside the IOVDD pads, the pad cells' own clamps and the
+diffusion fill of that band, whose larger pattern is new in this
+release. Which of these sets each marker was not settled; the item is
+open.
 
 7 Faults of the release candidate
 =================================

@@ -36,3 +36,5 @@ r35,663df2a,whole sign-off,1.191,0.0,0.060,4,0,42102,757641,r32_release_2_2.rst
 r36,663df2a,release sign-off,1.191,0.0,0.060,4,0,42102,757641,r32_release_2_2.rst
 r37,1bdbd10,outline trial at global route,0.750,0.0,0.077,1,,,,r37_release_3_0_outline.rst
 r38,1cbf10e,whole sign-off,0.980,0.0,0.060,1,0,42917,773408,r38_release_3_0.rst
+r40,005e554,whole sign-off,0.980,0.0,0.060,1,0,42917,773408,r38_release_3_0.rst
+r41,005e554,release sign-off,0.980,0.0,0.060,1,0,42917,773408,r38_release_3_0.rst

@@ -59,11 +59,19 @@ every one of them to the core ring on all four sides. The release layout
 with SIGNOFF PASS, 29 checks passed; its current check then failed on
 its own constant of the first outline's die, fixed in the release
 commit, after which every current target of the release passed.
-A fresh clone of the release commit built from an empty build folder
-(run r40), `signoff run signoff/korcula.toml --release` on it (run r41),
-the kit's whole DRC deck on the release GDS and CI from a fresh clone
-were started on the release commit; until this paragraph gives their
-results they count as not run.
+A fresh clone of the release commit itself, built from an empty build
+folder with `make signoff SIGNOFF_ARGS=--record` (run r40, 58 minutes),
+ended with SIGNOFF PASS (29 checks), its hand-off views equal to the
+committed checksums, every project check, the BIST window and every
+current target passing, and its DEF equal to r38's byte for byte.
+`signoff run signoff/korcula.toml --release` on that build (run r41, 27
+minutes) ended with SIGNOFF PASS at the release bars, 30 checks passed
+with the lock and the record check 21 of 21. CI passes from a fresh clone of the release commit with an empty
+HOME (22 minutes on a busy machine). The kit's whole DRC deck on the
+release GDS had not finished its extra rule set when this release was
+landed; its other tables found 7,445 markers inside the kit's cells and
+75 outside them, all of the recommended rule Pad.d1R (pad to Activ at
+least 11.2 um), beside the bond pads (below).
 
 The table gives each target against release 3.0's figures (run r38 and
 the release runs), with release 2.2's beside them. The rows after the
@@ -82,7 +90,7 @@ and the last two are release 3.0's own outline targets.
 | Decap | 60% of the open row area | 66.1% | 68.3% (own check) | met |
 | Spare cells | 1.5% of instances, none beyond 200 um, grid of at most 280 um | 1.71%, 153.3 um | 1.63%, 169.8 um, 203 x 202 um grid (own check) | met |
 | Antenna | 0 | 0 | 0 | met |
-| DRC on the GDS with fill | 0 | 0; the kit's whole deck: 0 outside the kit's cells | 0 (sign-off); the kit's whole deck: not run yet | open |
+| DRC on the GDS with fill | 0 | 0; the kit's whole deck: 0 outside the kit's cells | 0 (sign-off); the kit's whole deck, extra rules unfinished: 75 markers of the recommended rule Pad.d1R outside the kit's cells | open |
 | LVS | 0 errors | pass | pass | met |
 | Equivalence of the final netlist to the RTL | every compare point proved | 2,426 of 2,426 | 2,426 of 2,426 (own check); the sign-off's rtl check leaves 119 of 21,495 to random cycles | open in part |
 | Bench, BIST and scan shift on the final netlist | pass | pass | every bench run on the RTL and the final netlist; scan shift through four chains of 1,647 and 1,648 flops, 33,053 checks (own check) | met |
@@ -156,6 +164,16 @@ way.
 
 Left open or unchecked:
 
+- The kit's whole DRC deck marks 75 places outside the kit's cells with
+  the recommended rule Pad.d1R (bond pad to Activ at least 11.2 um,
+  release 2.2: none outside), at the west, south and east bond pads and
+  in the band between the bond pads and the seal ring (first at x 2,034,
+  y 1,779 um). Activ near them comes from the 1 um I/O fillers beside
+  the IOVDD pads, the pad cells beside them and the diffusion fill in
+  that band, whose larger pattern is new in this release. The cause was
+  not settled before landing, and the deck's extra rule set had not
+  finished (`make kit-drc`, started on the release GDS). The sign-off's
+  DRC passes.
 - Hold padding takes 213 buffers against its share of 200 in the split
   of the hold-buffer budget (ports 100, skew 300, padding 200); the total
   of 542 is within 600. The smaller die's routes brought more endpoints
