@@ -71,7 +71,8 @@ HOME (22 minutes on a busy machine). The kit's whole DRC deck on the
 release GDS had not finished its extra rule set when this release was
 landed; its other tables found 7,445 markers inside the kit's cells and
 75 outside them, all of the recommended rule Pad.d1R (pad to Activ at
-least 11.2 um), beside the bond pads (below).
+least 11.2 um), beside the bond pads (below), and no Cnt.b marker at
+any IOVDD pad.
 
 The table gives each target against release 3.0's figures (run r38 and
 the release runs), with release 2.2's beside them. The rows after the
