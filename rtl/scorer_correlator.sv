@@ -22,7 +22,8 @@ module scorer_correlator (
   output logic             q_applied
 );
 
-  localparam logic [8:0] PN511_SEED = 9'b000000010;
+  // first bits of ATSC A/53 Part 2, bit k in position k
+  localparam logic [8:0] PN511_SEED = 9'b010000000;
 
   logic [5:0]  prefix_end_q;
   logic        zero_prefix_q;

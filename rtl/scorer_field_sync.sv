@@ -25,8 +25,9 @@ module scorer_field_sync (
   output logic        keep
 );
 
-  localparam logic [8:0] PN511_SEED = 9'b000000010;
-  localparam logic [8:0] PN63_SEED  = 9'b000111001;
+  // first bits of ATSC A/53 Part 2, bit k in position k
+  localparam logic [8:0] PN511_SEED = 9'b010000000;
+  localparam logic [8:0] PN63_SEED  = 9'b000100111;
 
   logic [8:0]         pn_q;
   logic [18:0]        sum_q;

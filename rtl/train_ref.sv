@@ -15,9 +15,9 @@ module train_ref (
   output logic       train_zone
 );
 
-  // first bits of each sequence, bit k in position k
-  localparam logic [8:0] PN511_START = 9'b000000010;
-  localparam logic [5:0] PN63_START  = 6'b111001;
+  // first bits of ATSC A/53 Part 2, bit k in position k
+  localparam logic [8:0] PN511_START = 9'b010000000;
+  localparam logic [5:0] PN63_START  = 6'b100111;
 
   logic [8:0] pn511_q;
   logic [5:0] pn63_q;

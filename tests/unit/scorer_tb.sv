@@ -172,11 +172,10 @@ module scorer_tb;
 
   task automatic make_sequences();
     bit b [600];
-    b[0] = 0;
-    b[1] = 1;
-    for (int k = 2; k < 9; k++) begin
+    for (int k = 0; k < 9; k++) begin
       b[k] = 0;
     end
+    b[7] = 1;
     for (int k = 0; k + 9 < 600; k++) begin
       b[k + 9] = b[k + 7] ^ b[k + 6] ^ b[k + 4] ^ b[k + 3] ^ b[k + 1] ^ b[k];
     end
@@ -184,10 +183,10 @@ module scorer_tb;
       p511[k] = b[k] ? 1 : -1;
     end
     b[0] = 1;
-    b[1] = 0;
-    b[2] = 0;
-    b[3] = 1;
-    b[4] = 1;
+    b[1] = 1;
+    b[2] = 1;
+    b[3] = 0;
+    b[4] = 0;
     b[5] = 1;
     for (int k = 0; k + 6 < 100; k++) begin
       b[k + 6] = b[k + 1] ^ b[k];

@@ -223,12 +223,12 @@ module tap_engine_tb;
 
   function automatic void make_sequences();
     int bits [520];
-    bits[0:8] = '{0, 1, 0, 0, 0, 0, 0, 0, 0};
+    bits[0:8] = '{0, 0, 0, 0, 0, 0, 0, 1, 0};
     for (int k = 0; k + 9 < 520; k++) begin
       bits[k + 9] = bits[k + 7] ^ bits[k + 6] ^ bits[k + 4] ^ bits[k + 3] ^ bits[k + 1] ^ bits[k];
     end
     for (int k = 0; k < 511; k++) pn511[k] = bits[k] ? 1 : -1;
-    bits[0:5] = '{1, 0, 0, 1, 1, 1};
+    bits[0:5] = '{1, 1, 1, 0, 0, 1};
     for (int k = 0; k + 6 < 70; k++) begin
       bits[k + 6] = bits[k + 1] ^ bits[k];
     end
