@@ -137,7 +137,6 @@ module korcula_core
     .ring_load        (ring_load),
     .ring_dout        (ring_dout),
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .cfg_force_en     (cfg_force_en),

@@ -10,7 +10,6 @@ module ring (
   input  logic        ring_load,
   output logic        ring_dout,
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
   output logic        cfg_force_en,
@@ -162,9 +161,11 @@ module ring (
   // Core domain, control copies
   // ----------------------------------------------------------------
 
-  // The copies take ring_rst_n alone, as a synchronous reset, so that
-  // rst_n keeps them and a running unit never sees them change between
-  // clock edges. The synchronizer has no reset for the same reason.
+  // The copies and the core's side of both handshakes take ring_rst_n
+  // alone, as a synchronous reset. rst_n then neither loses a control
+  // write nor stalls a status request, and a running unit never sees a
+  // copy change between clock edges. The synchronizers have no reset,
+  // so that they follow the ring's handshake bits through rst_n.
   sync_bit u_cfg_reset_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -184,13 +185,13 @@ module ring (
 
   sync_bit u_control_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (control_toggle_q),
     .q     (control_toggle)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!cfg_rst_n) begin
       control_seen_q <= 1'b0;
     end else begin
       control_seen_q <= control_toggle;
@@ -242,15 +243,17 @@ module ring (
                         st_align_loss, st_swap_count, st_err_avg,
                         st_pn63_sign, st_lock, st_acquired, st_active_ant};
 
+  // While rst_n is low the units show their reset values, and the hold
+  // register keeps taking them at each request.
   sync_bit u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request_q),
     .q     (request)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!cfg_rst_n) begin
       request_seen_q <= 1'b0;
     end else begin
       request_seen_q <= request;
@@ -261,13 +264,13 @@ module ring (
 
   clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (status_update),
+    .enable      (status_update | ~cfg_rst_n),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
-  always_ff @(posedge hold_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge hold_clk) begin
+    if (!cfg_rst_n) begin
       status_hold_q <= STATUS_DEFAULT;
     end else begin
       status_hold_q <= status_live;

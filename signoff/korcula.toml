@@ -156,7 +156,7 @@ reason = "the reset synchronizers of the core, sample and divided-clock domains"
 scheme = "qualified"
 from = ["u_core.u_ring.status_hold_q"]
 to = ["u_core.u_ring.status_q"]
-reason = "held status, loaded by the ring when the synchronized request toggle changes"
+reason = "held status, changed by the core only at a request toggle and loaded by the ring when the acknowledge of that toggle arrives, both sides of the handshake under the ring's reset"
 
 [[crossing]]
 scheme = "qualified"

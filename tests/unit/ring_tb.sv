@@ -66,7 +66,6 @@ module ring_tb;
     .ring_load       (ring_load),
     .ring_dout       (ring_dout),
     .clk             (clk),
-    .rst_n           (rst_n),
     .test_mode       (test_mode),
     .scan_en         (1'b0),
     .cfg_force_en    (cfg_force_en),
