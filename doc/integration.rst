@@ -268,6 +268,12 @@ cancelled. This keeps a sample's own decision within the 24-cycle latency
 that the front end's phase tracker allows. The bank layout holds up to 13
 feedback lanes.
 
+The front ends must hold the main path within 0.9 to 1.0 of the level scale
+(specification, section 4.1), with post-echo magnitudes summing to at most
+0.7 of it. Outside that range decision-directed adaptation can settle with
+the outer levels one level low while ``err_avg`` stays low and ``status``
+reports lock. The lock indication does not detect such a settling.
+
 8 Release 1.1
 =============
 

@@ -129,7 +129,7 @@ timed against ``core_clk`` with input and output delays of 0 to 10 ns into
    * - ``smp_data``, ``smp_sync``
      - launched by each edge of ``smp_clk``, valid from 10.5 ns after it until the next edge, captured on the next edge
    * - ``sym_data``, ``sym_valid``, ``sym_seg``, ``sym_field``
-     - change 0 to 7.0 ns after the rising edge of ``sym_clk`` at its pin, into 10 pF
+     - change 0 to 10.39 ns after the rising edge of ``sym_clk`` at its pin and are stable from 7.0 ns before the next rising edge, into 10 pF
    * - ``ring_din``, ``ring_load``
      - valid 50 ns after the rising edge of ``ring_clk``, sampled on the next rising edge
    * - ``ring_dout``
@@ -205,7 +205,7 @@ and would then stop adaptation without any error: hosts written for release
      - ``bist_start``
      - rw
      - 0
-     - 0 to 1 starts a BIST run; the equalizer stays in reset until it is written 0
+     - 0 to 1 starts a BIST run; the equalizer stays in reset until it is written 0. Writing it 0 during a run ends the run, and ``bist_done`` then stays 0
    * - 7
      - ``adapt_hold``
      - rw
@@ -220,7 +220,7 @@ and would then stop adaptation without any error: hosts written for release
      - ``dwell``
      - rw
      - 16
-     - segments between switches
+     - decisions without a swap before the scorer may switch again
    * - 36:28
      - ``field_len``
      - rw
@@ -295,12 +295,12 @@ and would then stop adaptation without any error: hosts written for release
      - ``swap_count``
      - ro
      - 0
-     - swaps since reset, modulo 256
+     - swaps since reset, modulo 256, each counted when its bank operation starts, also one that a reset then cuts short
    * - 140:133
      - ``align_loss``
      - ro
      - 0
-     - losses of alignment since reset, saturating at 255
+     - losses of alignment (specification, section 7.2) while aligned, saturating at 255. Resets, ``smp_srst`` and a sync while not aligned are not counted
    * - 141
      - ``bist_done``
      - ro
@@ -327,8 +327,10 @@ and would then stop adaptation without any error: hosts written for release
      - 0
      - 1 writes bits 99:0 at the load
 
-The read-only fields are reset by ``rst_n``, as the core state they show. The
-control fields are reset by ``ring_rst_n`` alone.
+The read-only fields show the core state, which ``rst_n`` resets, and a read
+while ``rst_n`` is low returns their reset values. The control fields are
+reset by ``ring_rst_n`` alone, and a write while ``rst_n`` is low reaches the
+core as usual.
 
 2.3 Adaptation hold
 -------------------
@@ -340,9 +342,10 @@ field sync. Everything else goes on as with the hold at 0: symbols, decisions,
 soft symbols, scoring, antenna decisions, swaps, the fallback refresh,
 captures and BIST runs.
 
-The engine takes the hold once a symbol, where it decides whether the symbol
-updates its taps, so each symbol updates all of its taps or none. A hold that
-reaches the core while a symbol is in progress acts from the next symbol.
+The engine samples the hold at each take, and the sample decides whether the
+next symbol updates its taps, so each symbol updates all of its taps or none.
+A hold that reaches the core while a symbol is in progress acts from the next
+symbol.
 
 A swap while the hold is 1 stores the outgoing set under the usual rule (its
 working flag is set only if ``err_avg`` is at most ``bad_thr``) and loads the
@@ -379,7 +382,7 @@ reaches.
    * - ``smp_srst``
      - The sample interface alone. Transfers are dropped and no bundles reach the core. After release the stream aligns at the next ``smp_sync`` and the hold-off follows. Taps, valid flags and scores keep their values.
    * - ``eq_srst``
-     - The equalizer datapath. ``sym_valid``, ``sym_seg`` and ``sym_field`` are 0, ``status`` is 0, the taps return to the default set, the active antenna to 0, acquisition, the PN63 sign, scores and the dwell count are cleared, and incoming bundles are discarded. ``swap_count`` and ``align_loss`` keep their values. Valid flags keep their values, except the flag of a set whose store was cut short, which stays clear. After release the datapath starts at the next bundle of index 0 with the hold-off. ``adapt_hold`` keeps its value: while it is 1 the taps stay the default set until a swap loads a stored set, which is then held.
+     - The equalizer datapath. ``sym_data``, ``sym_valid``, ``sym_seg`` and ``sym_field`` are 0, ``status`` is 0, the taps return to the default set, the active antenna to 0, acquisition, the PN63 sign, scores and the dwell count are cleared, and incoming bundles are discarded. ``swap_count`` and ``align_loss`` keep their values. Valid flags keep their values, except the flag of a set whose store was cut short, which stays clear. After release the datapath starts at the next bundle of index 0 with the hold-off. ``adapt_hold`` keeps its value: while it is 1 the taps stay the default set until a swap loads a stored set, which is then held.
    * - BIST run
      - As ``eq_srst``, and all eight valid flags are cleared. ``adapt_hold`` keeps its value: while it is 1 the taps stay the default set.
 
@@ -419,6 +422,9 @@ Requests that meet on one register or resource have the outcomes below.
    * - tap file
      - LMS update and ``adapt_hold`` write
      - a symbol updates all of its taps or none: a hold that reaches the core during a symbol acts from the next symbol; which symbol first sees the change is free within the control-field rule above
+   * - tap file
+     - LMS update and ``mu_ff`` or ``mu_fb`` write
+     - a new step size applies from the next tap word whose step is formed, and which symbol and word first take it is free within the control-field rule above
    * - active antenna
      - decision and ``force_ant`` write
      - the forced antenna is taken at the first decision after the core sees the write

@@ -254,11 +254,13 @@ when symbols ``n``, ``n - 1`` and ``n - 2`` were all computed (none in a bank
 window) and ``n`` lies outside the hold-off of section 4.6. Updates are
 therefore held for two symbols after every bank window, so that no error of
 the outgoing antenna reaches the incoming antenna's taps. ``mu_ff`` and
-``mu_fb`` are ring fields (default 12, values below 8 act as 8).
+``mu_fb`` are ring fields (default 12, values below 8 act as 8). Each tap word
+takes its step size one cycle ahead of its own cycle (4.8), so one symbol can
+update some words with the old and the rest with a new step size.
 
 The ring field ``adapt_hold`` stops every update while it is 1. The engine
-samples it at the take of each symbol's bundle, where the update enable of
-the symbol is decided, so each symbol updates all of its taps or none. The
+samples it at each take, and the sample decides whether the next symbol
+updates its taps, so each symbol updates all of its taps or none. The
 hold acts through the update enable alone. Swap loads, the default load and
 the datapath clear do not depend on it and go on under the hold.
 
@@ -268,9 +270,9 @@ the datapath clear do not depend on it and go on under the hold.
 After the sample stream is aligned again (section 7.2), and after the
 equalizer datapath leaves reset, the engine runs the first ``NHOLD`` symbols
 with ``sym_valid`` low and no tap updates, and ``err_acc`` and ``train_sum``
-do not change. The update of the first of these symbols is made all the same,
-with the error and regressors of the old stream, because it runs before the
-symbol's bundle arrives. The filter, slicer, training reference and decision history
+do not change. The update of the first of these symbols is made as the old
+stream would have made it, with the error and regressors of the old stream,
+because it runs before the symbol's bundle arrives. The filter, slicer, training reference and decision history
 work as usual, and the soft symbols, ``sym_seg`` and ``sym_field`` are still
 presented. The feedforward and decision
 histories are then refilled from the new stream before any output is marked
@@ -365,6 +367,9 @@ In a window with an operation the taps are frozen, the soft symbols of
 pattern. No symbol is computed with the taps or the feedforward history of two
 antennas: the incoming taps and history are used from symbol 4 on.
 
+A bank operation decided at index 831 runs even when alignment is lost before
+the next index 0, and index 0 to 3 of the realigned segment are its window.
+
 5.3 Swap
 --------
 
@@ -411,7 +416,8 @@ writes into every word in its first cycle.
 -------------
 
 ``p511(k)`` and ``p63(k)`` are +1 for a bit of 1 and -1 for a bit of 0 of the
-two sequences below, each from ``k = 0``.
+two sequences of ATSC A/53 Part 2, section 5.3.2 (Data Field Sync), listed
+below, each from ``k = 0``.
 
 .. list-table:: PN sequences
    :header-rows: 1
@@ -421,10 +427,10 @@ two sequences below, each from ``k = 0``.
      - Bits 0 onward
    * - PN511
      - ``b[k+9] = b[k+7] ^ b[k+6] ^ b[k+4] ^ b[k+3] ^ b[k+1] ^ b[k]``
-     - 0 1 0 0 0 0 0 0 0
+     - 0 0 0 0 0 0 0 1 0
    * - PN63
      - ``b[k+6] = b[k+1] ^ b[k]``
-     - 1 0 0 1 1 1
+     - 1 1 1 0 0 1
 
 6.2 Segment-sync score
 ----------------------
@@ -494,8 +500,10 @@ For every antenna ``a`` and lag ``L`` from -16 to +47 the correlator forms::
 where ``x_a(i)`` for ``i < 0`` is the previous segment's sample
 ``832 + i``. The four captures are read in parallel, one sample a cycle from
 each, so the correlator takes 64 x 511 cycles. The new ``q`` values are applied
-at the fourth segment boundary after the end of the kept segment. Until then,
-and after reset, the old values hold (0 after reset).
+at the fourth segment boundary after the end of the kept segment and take part
+in the decision at that boundary. The correlator is idle from then on, so the
+segment that starts there is recorded. Until then, and after reset, the old
+values hold (0 after reset).
 
 6.6 Selection
 -------------
@@ -503,9 +511,10 @@ and after reset, the old values hold (0 after reset).
 Each antenna's score is ``score = segavg + (q >>> 7)``. At every decision the
 best antenna is the one with the highest score, the lowest index winning a
 tie. The scorer's choice is the best antenna when its score exceeds the active
-antenna's by more than ``hyst`` and the dwell count is at least ``dwell``, and
-is the active antenna otherwise. The dwell count adds one at every decision
-without a swap, saturates at 255 and restarts at 0 with every swap.
+antenna's by more than ``hyst`` and the dwell count, before this decision adds
+to it, is at least ``dwell``, and is the active antenna otherwise. The dwell
+count adds one at every decision without a swap, saturates at 255 and restarts
+at 0 with every swap.
 
 7 Sample interface
 ==================
@@ -601,18 +610,21 @@ output is asynchronous and bounded the same way.
 ----------
 
 The resets are ``rst_n`` (every domain but the ring), ``ring_rst_n`` (the ring
-and the core's held copies of its control registers), and two soft resets in
+and its core side, which holds the core's copies of the control registers, the
+core's side of both handshakes and the held status), and two soft resets in
 the ring, ``smp_srst`` (the sample interface) and ``eq_srst`` (the equalizer
 datapath, that is ``tap_engine``, the sequencer of ``bank_ctrl``, ``scorer``
 and the output registers). ``rst_n`` asserts asynchronously and releases
 through a ``reset_sync`` in each domain. The soft resets and the reset of the
-held copies are asserted and released synchronously to the core clock, so
+ring's core side are asserted and released synchronously to the core clock, so
 that no register of a running unit, and no SRAM input, changes except at a
-clock edge. In the core, ``eq_srst`` and a BIST run act through one
-synchronous signal, the datapath clear, which is high while either lasts. In
-test mode the reset synchronizers are bypassed, so that ``rst_n`` and
-``ring_rst_n`` act directly. Section 3 of the interface
-specification lists what each reset does at the ports.
+clock edge. Because ``rst_n`` does not reach the ring's core side, a control
+write made while it is low reaches the core's copies as usual, and the status
+snapshots taken during it hold the units' reset values. In the core,
+``eq_srst`` and a BIST run act through one synchronous signal, the datapath
+clear, which is high while either lasts. In test mode the reset synchronizers
+are bypassed, so that ``rst_n`` and ``ring_rst_n`` act directly. Section 3 of
+the interface specification lists what each reset does at the ports.
 
 9.4 Modes
 ---------
