@@ -713,8 +713,8 @@ it opens.
      - a frame write, the acknowledge of a status snapshot
    * - Core copies of the control fields, held status
      - 2
-     - ``control_update | ~cfg_rst_n``, ``status_update``
-     - a control update or its reset, a snapshot request
+     - ``control_update | ~cfg_rst_n``, ``status_update | ~cfg_rst_n``
+     - a control update or its reset, a snapshot request or its reset
    * - Sample FIFO entries (``smp_clk``)
      - 4
      - ``wr_push`` and write pointer = ``k``
