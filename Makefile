@@ -559,7 +559,8 @@ drc-markers-fails:
 # Each check reads a DEF and ends with exit 1 on a failure. Each has a
 # bad input from tests/cases that it must reject.
 CHECK_WORK = $(FINISH_WORK)/checks
-RUN_CHECK  = KORCULA_DEF=$(2) $(OPENROAD_RUN) scripts/check_$(1).tcl
+PLACE_DEF ?= $(FLOW_DIR)/4_place.def
+RUN_CHECK  = KORCULA_DEF=$(2) KORCULA_PLACE_DEF=$(PLACE_DEF) $(OPENROAD_RUN) scripts/check_$(1).tcl
 
 # bad_case CHECK, SCRIPT OF THE BAD INPUT, GOOD DEF, PATTERN OF THE EXPECTED FAILURE
 define bad_case
@@ -571,11 +572,11 @@ define bad_case
 	@grep -E '$(4)' $(CHECK_WORK)/check_bad_$(1).log
 endef
 
-check-decap: $(CHECK_DEF)
+check-decap: $(CHECK_DEF) $(PLACE_DEF)
 	@mkdir -p $(CHECK_WORK)
 	$(call RUN_CHECK,decap,$<) 2>&1 | tee $(CHECK_WORK)/check_decap.log | grep -E '^(PASS|FAIL)'
 
-check-decap-fails: $(CHECK_DEF)
+check-decap-fails: $(CHECK_DEF) $(PLACE_DEF)
 	$(call bad_case,decap,bad_decap.tcl,$<,^FAIL decap)
 
 check-spares: $(CHECK_DEF)

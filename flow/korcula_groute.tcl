@@ -62,26 +62,22 @@ set_dont_touch [get_cells sram_diode_*]
 puts "korcula: [llength $diodes] diodes at SRAM pins and at the gates that SRAMs drive"
 
 # ------------------------------------------------------------------ decap
-# The open row area is what the placed cells leave of the rows. Decap
-# cells first fill every gap that they fit, then evenly spread ones are
-# taken out again, so that two thirds of the open area holds decap and
-# the rest stays free for the ECO and the fill cells after routing.
-set decap_share 0.66
+# The share is of the row area that placement left open, as the placement
+# stage recorded it. Decap cells first fill every gap that they fit, then
+# evenly spread ones are taken out again, down to that share, so that the
+# rest of the open area stays free for the ECO and for the fill cells
+# after routing.
+set decap_share 0.62
 
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
-}
+set placement_open [odb::dbDoubleProperty_find $block korcula_placement_open_um2]
+if {$placement_open eq "NULL"} { error "the database has no open row area from placement" }
+set placement_open [$placement_open getValue]
+set decap_goal [expr {$decap_share * $placement_open * $dbu * $dbu}]
+
 proc area_of {inst} {
   set master [$inst getMaster]
   expr {[$master getWidth] * double([$master getHeight])}
 }
-set placed_area 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCore]} { set placed_area [expr {$placed_area + [area_of $inst]}] }
-}
-set open_area [expr {$row_area - $placed_area}]
 
 # The filler placer must close every gap, so gaps under four sites take
 # fill cells, which go again at once: plain fill comes after routing.
@@ -97,14 +93,18 @@ foreach inst [$block getInsts] {
     set decap_area [expr {$decap_area + [area_of $inst]}]
   }
 }
-set filled_share [expr {$decap_area / $open_area}]
+set filled_area $decap_area
+if {$filled_area < $decap_goal} {
+  error [format "decap fits in %.0f um2 only, below %.0f%% of the %.0f um2 that placement left open" \
+    [expr {$filled_area / $dbu / $dbu}] [expr {100 * $decap_share}] $placement_open]
+}
 
 set decaps [lsort -command {apply {{a b} {
   set box_a [$a getBBox]
   set box_b [$b getBBox]
   expr {[$box_a yMin] != [$box_b yMin] ? [$box_a yMin] - [$box_b yMin] : [$box_a xMin] - [$box_b xMin]}
 }}} $decaps]
-set removal [expr {max(0.0, 1.0 - $decap_share / $filled_share)}]
+set removal [expr {1.0 - $decap_goal / $filled_area}]
 set index 0
 foreach inst $decaps {
   if {int(($index + 1) * $removal) > int($index * $removal)} {
@@ -115,9 +115,9 @@ foreach inst $decaps {
 }
 global_connect
 
-puts [format "korcula: decap %.0f um2 in %.0f um2 of open rows (%.1f%%, %.1f%% before thinning)" \
-  [expr {$decap_area / $dbu / $dbu}] [expr {$open_area / $dbu / $dbu}] \
-  [expr {100.0 * $decap_area / $open_area}] [expr {100.0 * $filled_share}]]
+puts [format "korcula: decap %.0f um2, %.1f%% of the %.0f um2 that placement left open (%.1f%% before thinning)" \
+  [expr {$decap_area / $dbu / $dbu}] [expr {100.0 * $decap_area / $dbu / $dbu / $placement_open}] $placement_open \
+  [expr {100.0 * $filled_area / $dbu / $dbu / $placement_open}]]
 
 # ------------------------------------------------------------------ global routing
 routing_settings

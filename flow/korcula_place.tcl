@@ -95,4 +95,23 @@ puts -nonewline $channel [join $unconstrained \n]
 close $channel
 puts "korcula: [llength $unconstrained] unconstrained endpoints"
 
+# ------------------------------------------------------------------ open row area
+# The decap stage sizes decap against the row area that placement leaves
+# open, which the spare cells, the clock tree and the repairs then shrink.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set open_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set open_area [expr {$open_area + [$box dx] * double([$box dy]) / $dbu / $dbu}]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore]} {
+    set open_area [expr {$open_area - [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+}
+odb::dbDoubleProperty_create $block korcula_placement_open_um2 $open_area
+puts [format "korcula: %.0f um2 of the rows left open by placement" $open_area]
+
 save_stage 4_place
