@@ -127,7 +127,8 @@ set trunk [[[$block findInst [string map {/ \\/} u_core/u_smp_clk_mux/u_cell]] f
 while {1} {
   set loads [lmap iterm [$trunk getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   if {[llength $loads] != 1 || ![passes_clock [[lindex $loads 0] getInst]]} break
-  set trunk [[[lindex $loads 0] getInst] findITerm X]
+  set trunk [[[lindex $loads 0] getInst] findITerm Y]
+  if {$trunk eq "NULL"} { set trunk [[[lindex $loads 0] getInst] findITerm X] }
   set trunk [$trunk getNet]
 }
 set trunk_loads [lmap iterm [$trunk getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
@@ -167,11 +168,15 @@ set falling [lsort -command {apply {{a b} {
 set groups [expr {([llength $falling] + 5) / 6}]
 set size [expr {([llength $falling] + $groups - 1) / $groups}]
 # The trunk's driver already has most of the eight loads that the kit
-# allows, so the inverters hang on the net that feeds it.
-set fall_tap [[[driver_of $trunk] findITerm A] getNet]
+# allows, so the inverters hang on the net that feeds it. Where the tree
+# builder made that driver an inverter, the net is already inverted and
+# takes buffers instead.
+set trunk_driver [driver_of $trunk]
+set fall_tap [[$trunk_driver findITerm A] getNet]
+set fall_master [expr {[string match sg13g2_inv_* [[$trunk_driver getMaster] getName]] ? "sg13g2_buf_4" : "sg13g2_inv_4"}]
 for {set index 0} {$index < $groups} {incr index} {
   buffer_loads $fall_tap [lrange $falling [expr {$index * $size}] [expr {$index * $size + $size - 1}]] \
-    sg13g2_inv_4 smp_fall_inv_$index
+    $fall_master smp_fall_inv_$index
 }
 
 # trunk delay for the rising edge
