@@ -8,6 +8,7 @@ module ring_tb;
 
   localparam real CORE_HALF = 4.3475;
   localparam real RING_HALF = 50.0;
+  localparam real SMP_PERIOD = 46.459;
 
   logic        clk = 1'b0;
   logic        ring_clk = 1'b0;
@@ -196,6 +197,39 @@ module ring_tb;
   logic [99:0]  fields;
   logic [99:0]  kept;
   logic [46:0]  status_reset;
+  logic [46:0]  live;
+  logic [99:0]  first;
+  logic [99:0]  second;
+  logic [99:0]  in_use;
+  logic [99:0]  during;
+  realtime      phase;
+
+  // the units return to their reset values with the core reset
+  always @(negedge rst_n) begin
+    status = status_reset;
+  end
+
+  // ring reset, then the two ignored edges
+  task automatic ring_reset();
+    @(negedge ring_clk);
+    ring_rst_pin_n = 1'b0;
+    cfg_allowed_old = cfg_frame;
+    cfg_allowed_new = DEFAULTS;
+    ring_wait(4);
+    @(negedge ring_clk);
+    ring_rst_pin_n = 1'b1;
+    ring_wait(3);
+  endtask
+
+  // The core must use the frame from its first symbol. The copies are
+  // checked two sample periods after rst_n rises, because transfers
+  // launched before that are dropped.
+  task automatic release_and_check(input logic [99:0] expected, input string what);
+    rst_pin_n = 1'b1;
+    #(2.0 * SMP_PERIOD);
+    check(cfg_frame == expected,
+          $sformatf("%s: core copies %h after rst_n, last frame written %h", what, cfg_frame, expected));
+  endtask
 
   initial begin
     status_reset = 47'd0;
@@ -320,6 +354,94 @@ module ring_tb;
     read(frame);
     check(frame == readback(DEFAULTS, status), "ring_rst_n resets the ring's control fields");
     check(frame[7] == 1'b0, "ring_rst_n clears adapt_hold in the ring");
+
+    // start-up: two frames written in rst_n
+    @(negedge ring_clk);
+    rst_pin_n = 1'b0;
+    ring_rst_pin_n = 1'b0;
+    cfg_allowed_old = cfg_frame;
+    cfg_allowed_new = DEFAULTS;
+    ring_wait(4);
+    check(cfg_frame == DEFAULTS, "start-up: core copies at their defaults");
+    @(negedge ring_clk);
+    ring_rst_pin_n = 1'b1;
+    ring_wait(3);
+    first = DEFAULTS;
+    first[40:37] = 4'd10;
+    first[44:41] = 4'd10;
+    first[36:28] = 9'd6;
+    write(first);
+    #300;
+    check(cfg_frame == first, "start-up: first frame reaches the core copies in rst_n");
+    ring_wait(8);
+    second = first;
+    second[19:8] = 12'd80;
+    write(second);
+    #300;
+    check(cfg_frame == second, "start-up: second frame reaches the core copies in rst_n");
+    ring_wait(8);
+    release_and_check(second, "start-up");
+    ring_wait(10);
+    check(cfg_frame == second, "start-up: core copies keep the last frame");
+    read(frame);
+    check(frame == readback(second, status_reset), $sformatf("start-up read-back %h", frame));
+
+    // A frame written during a chip reset in traffic. The held copies
+    // are loaded by a toggle, so the case runs after an even and after
+    // an odd count of writes since ring_rst_n.
+    ring_reset();
+    in_use = DEFAULTS;
+    in_use[40:37] = 4'd10;
+    write(in_use);
+    ring_wait(8);
+    check(cfg_frame == in_use, "traffic: mu_ff 10 in use before rst_n");
+    for (int i = 0; i < 2; i++) begin
+      during = DEFAULTS;
+      during[40:37] = 4'(8 + i);
+      during[44:41] = 4'(9 - i);
+      during[36:28] = 9'(7 + i);
+      rst_pin_n = 1'b0;
+      ring_wait(4);
+      write(during);
+      #300;
+      check(cfg_frame == during, $sformatf("chip reset %0d: frame reaches the core copies in rst_n", i));
+      ring_wait(8);
+      release_and_check(during, $sformatf("chip reset %0d", i));
+      ring_wait(10);
+      read(frame);
+      check(frame == readback(during, status_reset), $sformatf("chip reset %0d: read-back %h", i, frame));
+    end
+
+    // Reads loaded 12 ring periods into a chip reset show the units'
+    // reset values. The reset falls 27.3 ns later at each pass, which
+    // walks it across eight ring periods and every core clock phase,
+    // so that it meets the status crossing at each of its steps.
+    kept = cfg_frame;
+    for (int i = 0; i < 32; i++) begin
+      live = {$urandom, $urandom};
+      live[1:0] = 2'd2 + 2'(i % 2);
+      live[12:5] = 8'(i);
+      live[20:13] = 8'(i + 1);
+      live[45:38] = 8'(8'h5a ^ i);
+      status = live;
+      ring_wait(10);
+      shift(160'd0, unused_out);
+      phase = i * 27.3;
+      #(phase);
+      rst_pin_n = 1'b0;
+      ring_wait(12);
+      load();
+      shift(160'd0, frame);
+      check(frame[158:112] == status_reset,
+            $sformatf("rst_n %0d at %0.1f ns: read-back status %h in rst_n, before it %h", i, phase,
+                      frame[158:112], live));
+      check(frame[99:0] == kept, $sformatf("rst_n %0d keeps the control fields", i));
+      rst_pin_n = 1'b1;
+    end
+    status = live;
+    ring_wait(10);
+    read(frame);
+    check(frame == readback(kept, status), $sformatf("status after the resets %h", frame[158:112]));
 
     // test mode: ring_rst_n acts directly
     fields = {$urandom, $urandom, $urandom, $urandom};
