@@ -182,7 +182,7 @@ VERILATOR ?= verilator
 VERIF_DIR ?= build/verif
 KIT_CELLS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-.PHONY: unit netlist equiv equiv-fails reset-check reset-check-rtl reset-check-netlist \
+.PHONY: unit netlist equiv equiv-fails reset-check reset-check-rtl reset-check-netlist ring-reset-check-rtl \
         reset-check-fails scan-shift scan-shift-fails scan-shift-stand-in ci signoff-function
 
 # ------------------------------------------------------------------ unit benches
@@ -273,6 +273,16 @@ reset-check-netlist: $(RESET_NETLIST)
 
 reset-check: reset-check-rtl reset-check-netlist
 
+# Ring writes and reads across rst_n, at the chip's pins, with the
+# transmitter of the testbench.
+RING_RESET_DIR = $(VERIF_DIR)/ring_reset
+
+ring-reset-check-rtl:
+	@mkdir -p $(RING_RESET_DIR)
+	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) tb/korcula_bench_pkg.sv tests/chip/ring_reset_tb.sv > $(RING_RESET_DIR)/files.f
+	$(SIM_RUN) ring_reset_tb $(RING_RESET_DIR)/files.f $(RING_RESET_DIR)/sim.log $(SIM_THREADS) rtl
+	$(call count_line,$(RING_RESET_DIR)/sim.log,ring reset RTL)
+
 # The check must fail on a copy of the RTL in which one output register
 # has lost its reset.
 reset-check-fails:
@@ -340,7 +350,7 @@ signoff-function:
 
 # Steps run in order and the first failure ends the run. The floorplan
 # check runs inside flow-ci.
-CI_STEPS = signoff-function unit flow-ci equiv reset-check scan-shift early
+CI_STEPS = signoff-function unit flow-ci equiv reset-check ring-reset-check-rtl scan-shift early
 
 ci:
 	@for step in $(CI_STEPS); do \
