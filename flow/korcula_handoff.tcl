@@ -66,6 +66,9 @@ switch $part {
     rename set_driving_cell korcula_set_driving_cell
     proc set_driving_cell {args} {}
     read_sdc constraints/korcula_func.sdc
+    # The SDC leaves the clocks ideal until the tree is built. They are
+    # propagated here, or every arc would miss the clock insertion.
+    set_propagated_clock [all_clocks]
     read_spef $views/${top}_${name}.spef
     write_timing_model -library_name ${top}_${name} $views/${top}_${name}.lib
   }
