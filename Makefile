@@ -681,6 +681,44 @@ check-gate-enables-fails: $(CHECK_DEF)
 	  echo "check_gate_enables passed a 4 ns core clock"; exit 1; fi
 	@grep -E '^FAIL words +enable setup slack -' $(CHECK_WORK)/check_bad_gate_enables.log
 
+# Clock-to-output of sym_data in each corner's hand-off Liberty against
+# the timer on the finished layout, from the same corner's SPEF.
+.PHONY: check-handoff-timing check-handoff-timing-fails
+HANDOFF_TIMING = KORCULA_SPEF=$(HANDOFF_TOP)_$(1).spef KORCULA_LIB=$(2) KORCULA_CORNER=$(1) $(call RUN_CHECK,handoff_timing,$(3))
+
+# Every corner is checked, and the target fails after the last if any
+# corner failed.
+check-handoff-timing: $(CHECK_DEF)
+	@mkdir -p $(CHECK_WORK)
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  log=$(CHECK_WORK)/check_handoff_timing_$$corner.log; \
+	  if ! test -s $(HANDOFF_TOP)_$$corner.lib -a -s $(HANDOFF_TOP)_$$corner.spef; then \
+	    echo "no $$corner Liberty or SPEF in $(HANDOFF_DIR): run make handoff"; status=1; continue; fi; \
+	  $(call HANDOFF_TIMING,$$corner,$(HANDOFF_TOP)_$$corner.lib,$<) > $$log 2>&1 \
+	    || { status=1; grep -q '^port ' $$log || tail -5 $$log; }; \
+	  sed -n '/^port /,$$p' $$log; \
+	done; exit $$status
+
+# bad_view FAULT, DEF, PATTERN OF THE EXPECTED FAILURE
+define bad_view
+	python3 tests/cases/bad_handoff_view.py $(1) $(HANDOFF_TOP)_slow_1p08V_125C.lib $(CHECK_WORK)/$(1)_handoff_view.lib
+	@if $(call HANDOFF_TIMING,slow_1p08V_125C,$(CHECK_WORK)/$(1)_handoff_view.lib,$(2)) \
+	  > $(CHECK_WORK)/check_$(1)_handoff_view.log 2>&1; then \
+	  echo "check_handoff_timing passed a view with $(1) arcs"; exit 1; fi
+	@grep -m 3 -E '$(3)' $(CHECK_WORK)/check_$(1)_handoff_view.log
+endef
+
+# The slow view must be rejected with every sym_data table 2 ns early, as
+# written with ideal clocks, with the arcs of sym_data[5] removed, and
+# cut off halfway.
+check-handoff-timing-fails: $(CHECK_DEF)
+	@mkdir -p $(CHECK_WORK)
+	@test -s $(HANDOFF_TOP)_slow_1p08V_125C.lib -a -s $(HANDOFF_TOP)_slow_1p08V_125C.spef \
+	  || { echo "no slow_1p08V_125C Liberty or SPEF in $(HANDOFF_DIR): run make handoff"; exit 1; }
+	$(call bad_view,early,$<,^FAIL sym_data\[0\] |^check_handoff_timing: 16 arc)
+	$(call bad_view,missing,$<,^FAIL sym_data\[5\] has 0 late arcs)
+	$(call bad_view,cut,$<,the view ends inside a group)
+
 # Current density of the VDD and VSS grid against the kit's limits, from
 # the drop analysis' currents of both power windows at 1.25 times their
 # power. The BIST window comes from make power-bist.
@@ -796,9 +834,9 @@ reset-check-final: $(CHECK_DEF)
 	$(MAKE) --no-print-directory reset-check-netlist VERIF_DIR=build/verif_final LAST_DEF=$<
 
 layout-checks: check-decap check-spares check-utilization check-port-clocks check-clock-tree check-gate-enables \
-               scan-shift-final equiv-final reset-check-final
+               check-handoff-timing scan-shift-final equiv-final reset-check-final
 layout-checks-fail: check-decap-fails check-spares-fails check-utilization-fails check-port-clocks-fails \
-                    check-clock-tree-fails check-gate-enables-fails handoff-unchanged-fails
+                    check-clock-tree-fails check-gate-enables-fails check-handoff-timing-fails handoff-unchanged-fails
 
 # ------------------------------------------------------------------ sign-off
 # The whole chain from the RTL: layout, GDS, hand-off views, the
