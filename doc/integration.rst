@@ -374,8 +374,7 @@ are release 2.0's. The clock trees, the hold repair and the routing are
 new, so mask assembly takes the whole GDS of release 2.1. The Liberty
 views, SPEF, netlists, SDC and spare-cell map are written again.
 
-The clock insertion seen at the hand-off Liberty's pins changes. The
-next table gives the mean arrival of each clock at its registers, at the
+The clock insertion changes. The next table gives the mean arrival of each clock at its registers, at the
 slow corner with the hand-off parasitics and without derates, in the
 functional mode (run r28).
 
@@ -612,3 +611,40 @@ The changes from release 2.2 are these:
   and 1,647 flops on the same ports, so scan patterns must be generated
   again from release 3.0's netlist.
 * The spare cells are placed anew on a grid of 203 x 202 um.
+
+13 Release 3.1
+==============
+
+Release 3.1 is release 3.0's chip in release 3.0's die, pad ring, pad
+map and grid, laid out afresh. Hosts see three changes of behaviour, each
+as the interface specification gives it:
+
+* A field sync of ATSC A/53 Part 2 is acquired and trained. Release 3.0
+  acquires none, because its sequence generators start from other first
+  bits (specification, section 6.1).
+* A control frame written while ``rst_n`` is low reaches the core's
+  copies, so the core starts from the last frame written. Release 3.0
+  can lose it, depending on the number of writes since ``ring_rst_n``.
+* A status read while ``rst_n`` is low shows the reset values. Release
+  3.0 can show the snapshot from before the reset until ``rst_n`` is
+  released.
+
+The hand-off Liberty views carry the clock insertion in their arcs,
+since they are written with the clocks propagated. Views of earlier
+releases were written with ideal clocks, and their output arcs are about
+2 ns short at the slow corner. At the slow corner, with the hand-off
+parasitics and without derates, ``sym_data`` changes 8.7 to 9.4 ns after
+the rising edge of ``core_clk`` at its pin into 10 pF (run r42). The
+views give the forwarded ``sym_clk`` output no arc, so an integrator
+times ``sym_data`` against ``core_clk``.
+
+For the package and at mask assembly:
+
+* The die, the bond pads and the pad map are release 3.0's, and the LEF
+  is release 3.0's byte for byte.
+* Every mask is new, so mask assembly takes the whole GDS of release 3.1.
+* The netlists, SPEF, Liberty views and spare-cell map are written
+  again, and ``doc/maps/released_views.sha256`` holds their checksums.
+* The scan chains are stitched anew, four chains of 1,648, 1,648, 1,648
+  and 1,647 flops on the same ports, so scan patterns must be generated
+  again from release 3.1's netlist.

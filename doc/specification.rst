@@ -1177,3 +1177,13 @@ VSS 0.170%, BIST VDD 0.285%, VSS 0.189%), and every grid element is
 within its current limit. With one VDD and one VSS pad on the west and
 east sides and two on the north and south an even share is not possible,
 so no upper ratio is set.
+
+17 Release 3.1
+==============
+
+Release 3.1 is release 3.0's outline, floorplan, pad ring and grid, laid
+out afresh with the field-sync sequences of section 6.1 and the ring's
+resets of section 9.3. Decap is sized to 62% of the row area that
+placement leaves open, 2 points above the limit of section 12, and the
+decap stage fails when the gaps cannot hold that share. Every target of
+section 16.6 applies.
