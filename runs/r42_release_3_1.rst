@@ -41,10 +41,16 @@ and spare-cell map equal release 3.0's committed checksums.
    * - r43
      - fresh clone of the release commit 831472a, empty build folder,
        ``make signoff SIGNOFF_ARGS=--record``
-     - see section 6
+     - SIGNOFF PASS, 29 checks; ``make handoff-unchanged``, every project check, the
+       BIST window and the current check PASS; DEF equal to r42's; 2,705 s
    * - r44
      - ``signoff run signoff/korcula.toml --release`` on r43's build
-     - see section 6
+     - SIGNOFF PASS at the release bars, 30 checks with the lock and the record check
+       21 of 21; 1,264 s
+   * - kit deck
+     - ``make kit-drc`` on r42's GDS, whose checksum is the release's
+     - finished with its extra rules (4,827 s): 7,445 markers inside the kit's cells,
+       75 outside, all of the recommended rule Pad.d1R
 
 2 Faults and mends
 ==================
@@ -253,4 +259,42 @@ control copies in the hierarchy, so it runs on the RTL only.
 6 Release runs
 ==============
 
-To be added when r43 and r44 have ended.
+A fresh clone of the release commit 831472a, built from an empty build
+folder with ``make signoff SIGNOFF_ARGS=--record`` (r43), ended with
+SIGNOFF PASS, 29 checks passed, with the frozen, rebuilt, levels, faults
+and record checks not applicable. Its hand-off LEF, netlists and maps
+equal the committed checksums, every project check passed, and its final
+DEF equals r42's byte for byte. Its GDS differs from r42's only in its
+date (``scripts/same_layout.py``). ``signoff run signoff/korcula.toml
+--release`` on that build (r44) ended with SIGNOFF PASS, 30 checks, the
+lock and the record check 21 of 21 included. CI passed from a fresh
+clone of 831472a with an empty HOME in 1,126 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS korcula: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS korcula: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+7 The kit's whole deck
+======================
+
+The kit's whole DRC deck, its extra rules included, ran on r42's GDS,
+whose checksum is the release's, and finished in 4,827 s. It marked
+7,445 places inside the kit's cells and 75 outside them, all of the
+recommended rule Pad.d1R (bond pad to Activ at least 11.2 um), as on
+release 3.0. No other rule marks a place outside the kit's cells.
+
+.. code-block:: text
+
+   FAIL Pad.d1R                 outside the kit cells                      75 first at (1707.00, 2034.00)
+   drc_markers: 1 report databases, 7445 markers inside kit cells, 75 outside
+
+Each marker read pairs the lower edge of a bond pad's passivation
+opening with the top edge of the Activ in the pad cell below it, 8.14 um
+apart (on the north side y 2,042.14 and 2,034 um). The Activ edge runs
+past the pad cell into the I/O filler beside it (x 1,707 to 1,787.55 um
+at the first marker, where the pad cell ends at 1,787 um), which is why
+the marker is counted in the top cell and not in a kit cell. The
+front-end fill also holds one Activ box 6.5 um from that bond pad's
+opening. Which of the two the deck counts, and why release 2.2 showed
+none, was not settled, and nothing was changed for it.

@@ -39,3 +39,5 @@ r38,1cbf10e,whole sign-off,0.980,0.0,0.060,1,0,42917,773408,r38_release_3_0.rst
 r40,005e554,whole sign-off,0.980,0.0,0.060,1,0,42917,773408,r38_release_3_0.rst
 r41,005e554,release sign-off,0.980,0.0,0.060,1,0,42917,773408,r38_release_3_0.rst
 r42,46a9b04,whole sign-off,0.883,0.0,0.075,4,0,43002,770877,r42_release_3_1.rst
+r43,831472a,whole sign-off,0.883,0.0,0.075,4,0,43002,770877,r42_release_3_1.rst
+r44,831472a,release sign-off,0.883,0.0,0.075,4,0,43002,770877,r42_release_3_1.rst

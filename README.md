@@ -62,14 +62,25 @@ files are the release commit's (run r42,
 [runs/r42_release_3_1.rst](runs/r42_release_3_1.rst)). Its sign-off run
 passed 29 checks and failed only the record check, on the wire length
 recorded for release 3.0, and every project check, the BIST window and
-the current check passed.
+the current check passed. A fresh clone of the release commit itself,
+built from an empty build folder with `make signoff SIGNOFF_ARGS=--record`
+(run r43, 45 minutes), ended with SIGNOFF PASS (29 checks), its hand-off
+views equal to the committed checksums, every project check, the BIST
+window and every current target passing, and its DEF equal to r42's byte
+for byte. `signoff run signoff/korcula.toml --release` on that build (run
+r44, 21 minutes) ended with SIGNOFF PASS at the release bars, 30 checks
+passed with the lock and the record check 21 of 21. CI passes from a
+fresh clone of the release commit with an empty HOME (19 minutes). The
+kit's whole DRC deck, its extra rules included, finished on the release
+GDS and marks 75 places outside the kit's cells, all of the recommended
+rule Pad.d1R, as on release 3.0 (below).
 
-The table gives each target against release 3.1's figures (run r42),
+The table gives each target against release 3.1's figures (runs r42 to r44),
 with release 3.0's beside them. The rows after the clock network are
 the supply targets, at 1.25 times each window's power, and the starting
 utilization and die area are release 3.0's own outline targets.
 
-| Target | Limit | Release 3.0 (r38, r40, r41) | Release 3.1 (r42) | State |
+| Target | Limit | Release 3.0 (r38, r40, r41) | Release 3.1 (r42, r43, r44) | State |
 |---|---|---|---|---|
 | Field sync of ATSC A/53 acquired; the locked testbench | every run passes | 4 of 21 runs fail (no acquisition) | 21 of 21 runs on the RTL and the final netlist | met |
 | Control writes and status reads across `rst_n` | interface sections 2.1, 2.2 and 3 | the ring's unit bench fails 11 checks, the chip bench 18 | `ring_tb` 227,207 checks, `ring_reset_tb` 17,391 checks | met |
@@ -84,7 +95,7 @@ utilization and die area are release 3.0's own outline targets.
 | Decap | 60% of the row area that placement left open | 56.6% (68.3% of the area left after the ECO) | 62.0% (own check) | met |
 | Spare cells | 1.5% of instances, none beyond 200 um, grid of at most 280 um | 1.63%, 169.8 um | 1.63%, 172.4 um (own check) | met |
 | Antenna | 0 | 0 | 0 | met |
-| DRC on the GDS with fill | 0 | 0 (sign-off); the kit's whole deck, extra rules unfinished: 75 markers of the recommended rule Pad.d1R outside the kit's cells | 0 (sign-off); the kit's whole deck: see below | open |
+| DRC on the GDS with fill | 0 | 0 (sign-off); the kit's whole deck, extra rules unfinished: 75 markers of the recommended rule Pad.d1R outside the kit's cells | 0 (sign-off); the kit's whole deck, finished: 75 markers of the recommended rule Pad.d1R outside the kit's cells | open |
 | LVS | 0 errors | pass | pass | met |
 | Equivalence of the final netlist to the RTL | every compare point proved | 2,426 of 2,426 (own check); the sign-off's rtl check leaves 119 of 21,495 to random cycles | 2,426 of 2,426 (own check); the sign-off's rtl check leaves 116 of 21,495 to random cycles | open in part |
 | Bench, BIST and scan shift on the final netlist | pass | pass | every bench run on the RTL and the final netlist; scan shift through four chains, 33,053 checks (own check) | met |
@@ -172,13 +183,14 @@ Left open or unchecked in release 3.1:
   the capture mode whose chain neighbours the new placement put under
   the 0.07 ns margin, and the ECO 83 (51). The count is a miss of the
   design target, and the layout was not changed to lower it.
-- The kit's whole DRC deck on the release GDS: the run was started on
-  the release layout, and its result is recorded below when it has
-  finished. On release 3.0 its finished tables marked 75 places outside
-  the kit's cells with the recommended rule Pad.d1R (bond pad to Activ
-  at least 11.2 um), at the bond pads and in the band between them and
-  the seal ring, whose fill, I/O fillers and pad cells release 3.1
-  keeps. The cause is not settled. The sign-off's DRC passes.
+- The kit's whole DRC deck, which finished on the release GDS with its
+  extra rules, marks 75 places outside the kit's cells with the
+  recommended rule Pad.d1R (bond pad to Activ at least 11.2 um), as on
+  release 3.0 (release 2.2: none). Each pairs a bond pad's passivation
+  opening with the Activ of the pad cell below it, 8.14 um apart, whose
+  edge runs on into the I/O filler beside the pad cell. The front-end
+  fill also holds Activ within 11.2 um of the openings. The cause was not
+  settled, and the sign-off's DRC passes (record r42, section 7).
 - The hand-off Liberty views give the forwarded `sym_clk` output no arc,
   so an integrator times `sym_data` against `core_clk` (the timer puts
   the forwarded clock about 6.4 ns after `core_clk` at slow). The
