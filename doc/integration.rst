@@ -625,9 +625,9 @@ as the interface specification gives it:
 * A control frame written while ``rst_n`` is low reaches the core's
   copies, so the core starts from the last frame written. Release 3.0
   can lose it, depending on the number of writes since ``ring_rst_n``.
-* A status read while ``rst_n`` is low shows the reset values. Release
-  3.0 can show the snapshot from before the reset until ``rst_n`` is
-  released.
+* A status read loaded while ``rst_n`` is low, more than 8 ``ring_clk``
+  periods after it fell, shows the reset values. Release 3.0 can show
+  the snapshot from before the reset until ``rst_n`` is released.
 
 The hand-off Liberty views carry the clock insertion in their arcs,
 since they are written with the clocks propagated. Views of earlier

@@ -155,7 +155,9 @@ Updates of the control registers reach the core within 4 ``ring_clk`` periods
 after the load. Status fields in a read-back frame are at most 8 ``ring_clk``
 periods old. Loads must be at least 8 ``ring_clk`` periods apart. The ring
 ignores ``ring_din`` and ``ring_load`` at the first two rising edges after
-``ring_rst_n`` rises and acts from the third.
+``ring_rst_n`` rises and acts from the third. The status fields of a frame
+loaded before the seventh rising edge after ``ring_rst_n`` rises read as their
+reset values.
 
 2.2 Frame
 ---------
@@ -328,7 +330,8 @@ and would then stop adaptation without any error: hosts written for release
      - 1 writes bits 99:0 at the load
 
 The read-only fields show the core state, which ``rst_n`` resets, and a read
-while ``rst_n`` is low returns their reset values. The control fields are
+loaded while ``rst_n`` is low, more than 8 ``ring_clk`` periods after it fell,
+returns their reset values. The control fields are
 reset by ``ring_rst_n`` alone, and a write while ``rst_n`` is low reaches the
 core as usual.
 

@@ -49,8 +49,8 @@ mended and laid out afresh, every mask new:
 - The core's side of the ring's control and status handshakes takes the
   ring's reset, as the control copies do, instead of `rst_n`. A control
   frame written during `rst_n` now reaches the core, and a status read
-  during `rst_n` shows the reset values (`make unit-ring_tb`, `make
-  ring-reset-check-rtl`).
+  loaded more than 8 `ring_clk` periods after `rst_n` fell shows the
+  reset values (`make unit-ring_tb`, `make ring-reset-check-rtl`).
 - The hand-off Liberty views are written with propagated clocks, so
   their arcs carry the clock insertion (`make check-handoff-timing`).
 - Decap is measured and sized against the row area that placement left
